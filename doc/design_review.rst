@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was read against the customer's requirements by readers who had no
+part in it, and each fault they could show with a concrete case is listed
+here with its fix and the test or run that covers it. R1 to R11 come from the
+first review, S1 and S2 from a second one. The status column says what was
+run on the design as it stands and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``llr_stop`` registered again at each bin: the bins advance one cycle
+       after the merge froze, so a symbol is lost or three LLRs reach the
+       decoder.
+     - serious
+     - One stop register at the east port drives every enable through
+       buffers only (specification, Stop).
+     - bench runs ``stop`` and ``short`` (at most two records after the stop
+       rises, stream exact); stop-tree timing in the clock-tree run.
+   * - R2
+     - LLR sums compared modulo 256: at penalty 15 on a clean burst a sum of
+       163 reads as -93 and the strongest LLRs change sign.
+     - serious
+     - Forward metrics stored as a distance below the best, backward metrics
+       as a signed difference from state 0, sums in 10 bits (specification,
+       LLR unit).
+     - bench run ``penalty`` (clean full-scale bursts at penalties 11 to 15);
+       the model's test against an unwrapped max-log detector.
+   * - R3
+     - The bit polarity flips at the ring wrap: a carrier drifting from 0 to
+       -30 degrees inverts the second half of the burst.
+     - serious
+     - A polarity bit per state in the forward pass, toggled on a wrap step,
+       stored with the metrics and applied to the bit sign; one polarity
+       reference for all bins (specification, Add-compare-select).
+     - bench run ``wrap`` (drift across the wrap in one bin, carrier midway
+       between bins).
+   * - R4
+     - Unwrapped end metrics added to wrapped maxima: bin 1 wins by 196 where
+       bin 0 is 30 better.
+     - serious
+     - Each bin passes deficits below its own best path; the merge adds the
+       unwrapped end metric to those (specification, Merge and output LLR).
+     - bench run ``wrap`` with case ``merge`` (end metrics across a multiple
+       of 256, less and more than 30 apart).
+   * - R5
+     - The stop froze the sample input, the crossings and BIST: samples
+       lost, APB stalled for hundreds of cycles, BIST failed.
+     - serious
+     - Only the detection path freezes; ``s_axis_tready`` register and input
+       buffer, the crossings and BIST stay live (specification, Stop).
+     - bench run ``stop`` (stops during fill, APB access and a BIST
+       sequence).
+   * - R6
+     - A short next burst overwrote the end-of-burst metric while the merge
+       still used it.
+     - serious
+     - Two copies of the end metric by burst parity, carried with each
+       deficit, and a 32-cycle minimum from a backward start to the next
+       forward start (specification, Review cases).
+     - bench run ``short`` (1 behind 8, lengths 1 to 8 back to back, 1 behind
+       256).
+   * - R7
+     - Synthesized and placed cell counts were mixed, and ABC buffers doubled
+       the synthesized count.
+     - serious
+     - Counts reported separately, ABC buffers removed, ``NUM_BINS`` set from
+       the placed count.
+     - the run records in runs/ (cell counts for each ``NUM_BINS`` tried).
+   * - R8
+     - The macro column had no vertical margin and no room for five or six
+       bins.
+     - serious
+     - Band height derived from the outline, (H - N x 118.78) / N, with a
+       minimum set in the specification's Floorplan and budgets.
+     - the floorplan script and the floorplan check in CI.
+   * - R9
+     - SRAM input hold (up to 1.05 ns at slow) would need about 2,000 delay
+       cells.
+     - minor
+     - Each SRAM clock pin at its clock gate's output, about 1.0 ns ahead of
+       its branch's registers; functional ``A_BM`` tied high.
+     - the clock-tree run: hold slack on the SRAM pins and the count of hold
+       buffers (not run yet).
+   * - R10
+     - BIST entry and exit broke the macros' rule on accesses around a change
+       of ``A_BIST_EN``.
+     - minor
+     - Functional ``A_MEN`` held low around the change; ``bist_men`` low in
+       the cycle of the change and the next (interface, BIST port).
+     - bench run ``bist`` (entry and exit around functional traffic).
+   * - R11
+     - A winning-bin bit was constant with four bins.
+     - minor
+     - The field is clog2(``NUM_BINS``) bits and the burst number fills the
+       bits above.
+     - sign-off structure check (constant outputs) and the records checked
+       in every bench run.
+   * - S1
+     - A 1-symbol burst directly behind a 256-symbol burst replaces a held
+       end metric before the first burst's symbol 0 has left the merge.
+     - serious
+     - As R6: the metric travels with each deficit, and the 32-cycle minimum
+       keeps a third burst from reusing its register while the pipeline
+       holds the first.
+     - bench run ``short`` (1-symbol bursts behind 256-symbol bursts).
+   * - S2
+     - ``presetn`` alone clears the crossing's held configuration while the
+       core's synchronizer still shows the request, so a burst can start with
+       cleared or mixed settings.
+     - serious
+     - The held words of both crossings have no reset, and the sender reloads
+       only when request and acknowledge are both low (specification, Clocks,
+       resets and crossings).
+     - bench run ``reset_apb`` (``presetn`` alone in mid-traffic); the
+       crossing structure in the sign-off crossings check (not run yet).

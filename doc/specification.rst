@@ -1,0 +1,474 @@
+Limoges-MHD specification
+=========================
+
+Limoges-MHD is a four-bin max-log trellis detector for pi/2-BPSK bursts of up
+to 256 symbols. Each bin derotates the burst by its own frequency hypothesis,
+runs an eight-state carrier-phase trellis forward and then backward, and
+reports for every symbol how far the best path for each bit value lies below
+the bin's best path. The merge combines the bins into one 6-bit LLR a symbol,
+sent east in reverse symbol order with the symbol index, the winning bin and a
+burst number.
+
+The block is one flat hard macro, ``mhd``, on IHP SG13G2, clocked at
+137.5 MHz (``clk``) with an asynchronous 50 MHz APB clock (``pclk``). It
+holds six single-port SRAMs: two 256x16 sample buffers and one 256x64
+forward-metric store for each bin. The number of bins is the top-level
+parameter ``NUM_BINS``. The design is built and signed off with
+``NUM_BINS = 4``, and the RTL and the reference model accept 3 to 6.
+
+This page is the specification and the plan. It fixes the arithmetic, the
+burst schedule, the stop, the clocks and resets, BIST, and the floorplan with
+its budgets. The ports, the registers and the outcome of colliding requests
+are in the interface specification (doc/interface.rst). The reference model
+in ``model/`` implements the arithmetic below bit for bit, and the RTL must
+match it exactly.
+
+Data formats
+------------
+
+All signed quantities are two's complement. "Round half up" means
+``floor(x + 1/2)``, which for a right shift by ``n`` bits is
+``(x + 2**(n-1)) >> n`` with an arithmetic shift. Saturation clamps to the
+stated range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Range
+   * - input sample I and Q
+     - 6 bits signed
+     - -32 to 31
+   * - sine and cosine table entry
+     - 7 bits signed
+     - -63 to 63
+   * - derotated sample u and v
+     - 7 bits signed
+     - -45 to 45
+   * - branch metric q
+     - 5 bits signed
+     - -15 to 15
+   * - state metric (wraps modulo 256)
+     - 8 bits
+     - 0 to 255
+   * - stored forward distance
+     - 7 bits
+     - 0 to 120
+   * - LLR-unit sums
+     - 10 bits signed
+     - -285 to 120
+   * - bit deficit
+     - 6 bits signed
+     - -30 to 0
+   * - end-of-burst metric (unwrapped)
+     - 16 bits
+     - 0 to 3840
+   * - output LLR
+     - 6 bits signed
+     - -32 to 31
+
+Arithmetic
+----------
+
+Symbols of a burst are numbered ``k = 0 .. N-1`` in arrival order, with
+``1 <= N <= 256``. Every bin uses the configuration that was in force when
+the burst's forward pass started (see `Burst schedule`_).
+
+Frequency step and phase
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Phases are in units of 1/65536 turn. Bin ``b`` (0 to ``NUM_BINS``-1) has the
+frequency step and the phase increment
+
+.. code-block:: text
+
+   step(b) = (BIN_BASE + b * BIN_SPACING) mod 65536
+   inc(b)  = (step(b) + 16384) mod 65536
+
+where 16384 is the quarter turn of pi/2-BPSK. The derotation phase of symbol
+``k`` is ``phase(b, k) = (k * inc(b)) mod 65536``, in the forward pass and in
+the backward pass alike. Every bin starts from phase 0 at symbol 0, which is
+the common polarity reference of all bins. The RTL steps a 16-bit accumulator
+up by ``inc(b)`` in the forward pass and down by ``inc(b)`` in the backward
+pass, so that it gives the same phase for the same symbol in both passes.
+
+Derotator
+~~~~~~~~~
+
+The phase is narrowed to a 7-bit table index with rounding half up,
+``n = ((phase + 256) >> 9) mod 128``. The table holds
+
+.. code-block:: text
+
+   C(n) = floor(63 * cos(2 * pi * n / 128) + 0.5)
+   S(n) = floor(63 * sin(2 * pi * n / 128) + 0.5)
+
+and the sample is multiplied by exp(-j * phase):
+
+.. code-block:: text
+
+   u = (I * C(n) + Q * S(n) + 32) >> 6
+   v = (Q * C(n) - I * S(n) + 32) >> 6
+
+Since ``|C(n)| + |S(n)| <= 90`` and ``|I|, |Q| <= 32``, ``|u|`` and ``|v|``
+never exceed 45 and fit 7 bits without saturation.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+State ``s`` (0 to 7) is the carrier-phase hypothesis ``s * pi / 8``, so the
+eight states cover half a turn. The projection of the derotated sample onto
+state ``s`` uses 5-bit constants
+
+.. code-block:: text
+
+   CB = [16, 15, 11, 6, 0, -6, -11, -15]     (round(16 * cos(s * pi / 8)))
+   SB = [ 0,  6, 11, 15, 16, 15, 11,  6]     (round(16 * sin(s * pi / 8)))
+   q(s) = clamp((u * CB[s] + v * SB[s] + 16) >> 5, -15, 15)
+
+``q(s)`` is the signed branch metric. Its sign is the state's bit decision and
+``|q(s)|`` (0 to 15) is what the add-compare-select array adds.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+The trellis is a ring of eight states. A path may stay in its state or step
+to a ring neighbour, and each step costs the programmable penalty ``P``
+(``PENALTY``, 0 to 15). Before the first symbol of each pass all eight state
+metrics are 0. For each symbol, each state ``s`` chooses among three
+predecessors, ``s`` itself (stay), ``m = (s - 1) mod 8`` (minus) and
+``p = (s + 1) mod 8`` (plus). The forward pass runs ``k = 0 .. N-1`` and the
+backward pass ``k = N-1 .. 0`` with the same equations. Metrics are 8 bits and
+wrap modulo 256. Comparisons use exact signed differences:
+
+.. code-block:: text
+
+   sd(x)  = x - 256 if (x mod 256) >= 128 else x mod 256    (signed 8-bit view)
+   d_m    = sd(A[m] - A[s])
+   d_p    = sd(A[p] - A[s])
+   d_mp   = sd(A[m] - A[p])
+   take_m = d_m > P
+   take_p = d_p > P
+   if take_m and (not take_p or d_mp >= 0):  from m, cost P
+   elif take_p:                              from p, cost P
+   else:                                     stay, cost 0
+   A'[s]  = (A[from] - cost + |q(s)|) mod 256
+
+Ties go to stay, then to minus. The comparisons are exact because the spread
+of the eight metrics, max - min, never exceeds 120. Proof: a state at ring
+distance ``d <= 4`` from the best state of ``d`` symbols earlier can be
+reached in ``d`` steps, each costing at most ``P`` and gaining at least 0,
+while the best metric grows by at most 15 a symbol. The spread is therefore
+at most ``4 * (15 + P) <= 120 < 128``, and every ``sd()`` above is the true
+difference. The 4-bit ``PENALTY`` field enforces ``P <= 15``.
+
+The forward pass also carries a polarity bit ``pol[s]`` for each state, 0 for
+every state before symbol 0. It is taken from the chosen predecessor and
+inverted when the step crosses the ring wrap, that is state 0 taken from
+``m = 7`` or state 7 taken from ``p = 0``. A crossing moves the carrier
+hypothesis by a half turn, which inverts the data. The backward pass carries
+no polarity.
+
+Forward-metric store
+~~~~~~~~~~~~~~~~~~~~
+
+After the forward ACS step of symbol ``k``, the best metric ``M(k)`` is the
+state metric that is greater than or equal to all others by the signed
+difference ``sd()``. Each state is stored as its distance below the best,
+``f(k, s) = (M(k) - A(k, s)) mod 256`` (0 to 120, 7 bits), and its
+polarity. Word ``k`` of the bin's 256x64 store holds eight 8-bit fields; field
+``j`` (bits ``8j+7 .. 8j``) holds state ``ORDER[j]`` with
+``ORDER = [0, 7, 1, 6, 2, 5, 3, 4]``, its distance in bits 6..0 and its
+polarity in bit 7. The order keeps ring neighbours next to each other along
+the macro. You can read the words through BIST after a burst.
+
+End-of-burst metric
+~~~~~~~~~~~~~~~~~~~
+
+The wrapped metrics of two bins can't be compared, so each bin keeps its best
+forward metric unwrapped:
+
+.. code-block:: text
+
+   E = sum over k = 0 .. N-1 of ((M(k) - M(k-1)) mod 256),   M(-1) = 0
+
+Each term lies in 0 to 15 because the best state can always stay, so ``E`` is
+the true best path metric (at most 3,840) and fits 16 bits.
+
+LLR unit
+~~~~~~~~
+
+In the backward pass, at symbol ``k``, the bin has the backward metrics
+``B(k, s)`` (which include ``|q(k, s)|``), the stored ``f(k, s)`` and
+``pol(k, s)``, and the branch metrics ``q(k, s)``. It forms
+
+.. code-block:: text
+
+   r(s)   = sd(B(k, s) - B(k, 0))                        (-120 to 120)
+   T(s)   = r(s) - f(k, s) - |q(k, s)|                   (10 bits signed)
+   h(s)   = (q(k, s) < 0) xor pol(k, s)                  (preferred bit)
+   X0     = max over s of (T(s) if h(s) == 0 else T(s) - 2 * |q(k, s)|)
+   X1     = max over s of (T(s) if h(s) == 1 else T(s) - 2 * |q(k, s)|)
+   D0     = X0 - max(X0, X1)
+   D1     = X1 - max(X0, X1)
+
+``T(s)`` is the metric of the best path through state ``s`` at symbol ``k``,
+less a constant that is common to the bin. The subtraction of ``|q|``
+removes the branch metric that both passes counted. ``D0`` and ``D1`` are the
+deficits of the best paths whose bit ``k`` is 0 and 1 below the bin's best
+path. One of them is 0 and the other lies in -30 to 0, since the best state's
+other bit costs ``2 * |q| <= 30``. Forward metrics enter as a distance below
+the best and backward metrics as a signed difference from state 0, so no sum
+is ever compared modulo 256.
+
+Merge and output LLR
+~~~~~~~~~~~~~~~~~~~~
+
+With ``E(b)``, ``D0(b)`` and ``D1(b)`` of every bin for the same symbol:
+
+.. code-block:: text
+
+   G0   = max over b of (E(b) + D0(b))
+   G1   = max over b of (E(b) + D1(b))
+   raw  = G0 - G1                                         (-30 to 30)
+   LLR  = clamp((raw * LLR_SCALE + 2) >> 2, -32, 31)
+   bin  = lowest b with E(b) = max over b of E(b)
+
+``LLR_SCALE`` (0 to 15) has two fractional bits, so 4 is unity. A positive
+LLR favours bit 0, which is a positive projection on a state of polarity 0.
+The winning bin is the same for every symbol of a burst.
+
+Burst schedule
+--------------
+
+A burst is the samples from the first one after the previous burst's end up
+to the sample with ``s_axis_tlast``, or to the 256th sample (see `Malformed
+bursts`_). It is written to the free sample buffer at addresses 0 to N-1.
+Once it is complete, and as soon as the detector is free, the sequencer reads
+it forward (addresses 0 to N-1) and then backward (N-1 to 0). It broadcasts one
+sample a cycle, with its symbol index, pass, first and last strobes and
+burst parity, from one register to every bin. The configuration (bin base and
+spacing, penalty, LLR scale) is copied from the core's staging register at
+the start of each forward pass, and that copy is used by all of the burst's
+LLRs.
+
+The backward pass follows the forward pass without a gap. The next burst's
+forward pass follows the backward pass without a gap when the next burst is
+complete in the other buffer, and no earlier than 32 cycles after the
+backward pass started. That minimum matters only for bursts shorter than 32
+symbols, and protects the end-of-burst metric (see `Review cases`_). A burst
+of N symbols therefore occupies ``N + max(N, 32)`` broadcast cycles, and a
+stream of 256-symbol bursts takes 512 cycles a burst plus the sequencer's own
+overhead of at most a few cycles. The specification's limit is 540 cycles a
+256-symbol burst. The bench measures it in its workload run.
+
+Each bin's forward-metric store is single-ported. The forward pass writes
+word ``k`` a fixed ``W`` cycles after the forward ACS step of symbol ``k``,
+and the backward pass reads word ``k`` the same ``W`` cycles after the
+backward ACS step of symbol ``k``, while the backward metrics wait in a
+``W``-stage delay line. The passes follow each other on the ACS array, so the
+store sees the forward writes and then the backward reads back to back, with
+exactly one access a cycle and never a read and a write in one cycle. The
+last forward metrics are therefore read from the store like any other, and
+no write-through path is needed.
+
+Every pass freezes as a whole under the stop (see `Stop`_), so the schedule
+above holds in broadcast cycles, not in clock cycles.
+
+Stop
+----
+
+``llr_stop`` is registered once, at the east port. That register drives every
+enable of the detection path through buffers only. In each cycle in which the
+registered stop is 1, the following hold their state at the next rising edge:
+the sequencer and the broadcast register, every bin (by its clock gate and
+its functional SRAM enable), the sample buffers' functional accesses, the
+merge and the output data. ``llr_valid`` is cleared instead, so that no LLR
+is presented twice.
+
+.. code-block:: text
+
+   cycle           0     1     2     3   ...   s    s+1   s+2
+   llr_stop        1     1     1     1         0     0     0
+   registered      0     1     1     1         1     0     0
+   llr_valid       v0    v1    0     0         0     0     v2
+   detection path  runs  runs  held  held      held  runs  runs
+
+Counted from the first cycle in which ``llr_stop`` is 1, at most two LLRs are
+presented (``v0`` and ``v1``). After ``llr_stop`` falls, the first new LLR
+can appear in the second cycle (``v2``). No LLR is lost and none is repeated.
+
+Three parts stay live during a stop. The sample input keeps its port
+handshake correct: ``s_axis_tready`` is a register, cleared one cycle after the
+registered stop rises, and a two-entry input buffer keeps every sample that
+was accepted before that. The core side of the clock-domain crossings keeps
+completing handshakes, so APB accesses never wait for the detector. The BIST
+path keeps working, since a memory's BIST select forces its clock gate on.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (137.5 MHz) and ``pclk`` (50 MHz) are asynchronous. Each reset input
+is asserted asynchronously and released through a two-register synchronizer
+in its own domain. ``test_mode`` bypasses both synchronizers, so that the
+reset ports drive the registers directly in scan test.
+
+The register file runs on ``pclk``. The configuration crosses to the core in
+one word (base, spacing, penalty, scale) by a four-phase request and
+acknowledge handshake, and the status (burst and truncation counts) crosses
+back the same way. On each side the word is held in registers that have no
+reset. The sending side reloads its held word only when it sees both its
+request and the synchronized acknowledge low, and then raises the request.
+The receiving side copies the held word when the synchronized request is high
+and its acknowledge is low, and then raises the acknowledge. The held word is
+therefore stable whenever the other side can copy it, in every reset
+sequence.
+
+The core receives a new configuration into a staging register, which the
+sequencer copies at the start of each forward pass. After ``rst_n`` is
+released, the core starts no burst until it has received one configuration,
+so every burst uses the register file's values, never reset values of the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core clears its buffers, pipeline, counters and staging register.
+       Bursts in flight are lost, including LLRs not yet sent. ``s_axis_tready``
+       and ``llr_valid`` are 0 during the reset. The register file keeps its
+       values and goes on answering APB. After release the core takes the
+       register file's current configuration through the crossing and then
+       accepts new bursts. The burst number and ``BURST_COUNT`` restart at 0.
+   * - ``presetn`` alone
+     - The register file returns to its reset values and ``apb_ready`` is 0
+       during the reset. The core keeps detecting with its staging register,
+       and takes the reset values through the crossing after release. A burst
+       that starts in that window uses either the old or the new values.
+       The status copy in the register file returns to 0 and is refilled by
+       the crossing.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+possible acceptance after a reset release is given in the interface
+specification.
+
+BIST
+----
+
+The chip's memory BIST controller reaches all six SRAMs through one port.
+``bist_en`` selects the memories (bit 0 and 1 the sample buffers, bit 2+b the
+metric store of bin b). The address, data, bit mask and enables are
+registered at the port and again at each memory, and read data returns
+through the memory's functional capture register, a multiplexer and the
+``bist_dout`` register. A read presented in cycle ``c`` gives its data on
+``bist_dout`` from cycle ``c + 5``, which holds it until the next read's data.
+A 16-bit memory returns its word in bits 15..0 and zeros above.
+
+The macros forbid any access in the cycle before and the cycle after their
+``A_BIST_EN`` changes. The block holds a memory's functional enable low while
+its select is set at the port stage or the memory stage, and for one cycle
+after the memory stage clears. The controller must hold ``bist_men`` low in
+the cycle in which it changes ``bist_en`` and in the cycle after.
+
+The sequencer starts no burst while any ``bist_en`` bit is set. Bursts
+already in flight when ``bist_en`` rises give undefined LLRs, and the BIST
+controller is expected to run with the detector idle. A burst that arrives
+during BIST is buffered and detected once ``bist_en`` returns to 0.
+
+Malformed bursts
+----------------
+
+A burst ends at ``s_axis_tlast`` or at its 256th sample, whichever comes
+first. When the 256th sample arrives without ``s_axis_tlast``, the burst is
+closed and detected as 256 symbols, ``TRUNC_COUNT`` increments, and the
+following samples are accepted and discarded up to and including the next
+sample with ``s_axis_tlast``. The unused bits of ``s_axis_tdata`` (7..6 and
+15..14) are ignored.
+
+Micro-architecture
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+   * - sample input and ping-pong buffer
+     - ``mhd_sample_buffer``
+     - 1, two 256x16 SRAMs
+   * - burst sequencer and broadcast register
+     - ``mhd_sequencer``
+     - 1
+   * - bin (derotator, branch metrics, ACS, store, LLR unit)
+     - ``mhd_bin``
+     - ``NUM_BINS``
+   * - derotator
+     - ``mhd_derotator``
+     - per bin
+   * - branch-metric unit
+     - ``mhd_branch_metric``
+     - per bin
+   * - add-compare-select array
+     - ``mhd_acs``
+     - per bin
+   * - forward-metric store
+     - ``mhd_metric_store``
+     - per bin, one 256x64 SRAM
+   * - LLR unit
+     - ``mhd_llr``
+     - per bin
+   * - merge
+     - ``mhd_merge``
+     - 1
+   * - output register and stop register
+     - ``mhd_output``
+     - 1
+   * - APB register file and crossings
+     - ``mhd_regs``
+     - 1
+   * - BIST access
+     - ``mhd_bist``
+     - 1
+   * - wrappers
+     - ``mhd_sram_256x16``, ``mhd_sram_256x64``, ``mhd_clock_gate``,
+       ``mhd_sync``, ``mhd_reset_sync``
+     -
+
+Each bin registers the broadcast bus and the BIST bus at its input, so that
+both are planned trees from one register to one register a bin. The stop tree
+has no register at the bins. Every A_DOUT bit of a macro goes straight into a
+capture register placed at its pin, with no logic in between, since the read
+takes 5.2 ns at the slow corner. Each SRAM's clock pin hangs directly at its
+clock gate's output, about 1.0 ns ahead of the registers of its branch, which
+meets the SRAM input hold times (up to 1.05 ns at slow) without delay cells.
+The functional ``A_BM`` and ``A_DLY`` are tied high.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``mhd_clock_gate``, test enable
+``scan_en``) sit on every bin and on each sample buffer. A bin's gate is
+enabled while the bin has work and the registered stop is 0, or while its
+memory's BIST select is set.
+
+Review cases
+------------
+
+Two hazards shape the schedule and the crossings beyond the review table
+(doc/design_review.rst).
+
+A short burst must not overwrite an end-of-burst metric that the merge still
+uses. Each bin keeps ``E`` in two registers, selected by burst parity, and
+passes the selected value along with every deficit, so that the merge always
+adds the burst's own ``E``. A third burst would reuse the first one's
+register, and the 32-cycle minimum between a backward pass start and the
+next forward pass start keeps it from doing so while the first burst's LLRs
+are still in the pipeline. The LLR scale is kept the same way, one copy for
+each burst parity in the merge. Both hold while the latency from the
+broadcast register to the merge's scaling stage is at most 30 cycles.
+
+An APB reset alone must not change the configuration word while the core can
+still copy it. The held words of both crossings have no reset and are
+reloaded only when request and acknowledge are both seen low, as described
+in `Clocks, resets and crossings`_.
