@@ -119,7 +119,7 @@ Branch metrics
 
 State ``s`` (0 to 7) is the carrier-phase hypothesis ``s * pi / 8``, so the
 eight states cover half a turn. The projection of the derotated sample onto
-state ``s`` uses 5-bit constants
+state ``s`` uses the constants
 
 .. code-block:: text
 
@@ -163,12 +163,22 @@ while the best metric grows by at most 15 a symbol. The spread is therefore
 at most ``4 * (15 + P) <= 120 < 128``, and every ``sd()`` above is the true
 difference. The 4-bit ``PENALTY`` field enforces ``P <= 15``.
 
-The forward pass also carries a polarity bit ``pol[s]`` for each state, 0 for
-every state before symbol 0. It is taken from the chosen predecessor and
-inverted when the step crosses the ring wrap, that is state 0 taken from
-``m = 7`` or state 7 taken from ``p = 0``. A crossing moves the carrier
-hypothesis by a half turn, which inverts the data. The backward pass carries
-no polarity.
+The forward pass also carries a polarity bit ``pol[s]`` for each state. It is
+taken from the chosen predecessor and inverted when the step crosses the ring
+wrap, that is state 0 taken from ``m = 7`` or state 7 taken from ``p = 0``. A
+crossing moves the carrier hypothesis by a half turn, which inverts the data.
+Before symbol 0, ``pol[s]`` is 0 for states 0 to 3 and 1 for states 4 to 7,
+so that every state starts as the hypothesis nearest to phase 0 (state 7 is
+-22.5 degrees with inverted data, not 157.5 degrees). Every bin then takes
+bit 0 to be a positive projection on a carrier that lies within -90 to +67.5
+degrees at symbol 0. With all polarities starting at 0 instead, a path that
+sits in state 7 from symbol 0 pays no penalty, and two bins could settle on
+opposite polarities. The model's test of 60 noisy bursts with a carrier
+midway between two bins, starting within 72 degrees of phase 0, passes with
+this start (every burst over 90% right) and fails with an all-zero start,
+where many bursts come out inverted or near zero. A carrier near +-90 degrees at symbol 0 remains ambiguous,
+as it is for any BPSK receiver without a reference symbol. The backward pass
+carries no polarity.
 
 Forward-metric store
 ~~~~~~~~~~~~~~~~~~~~
