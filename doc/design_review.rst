@@ -95,7 +95,8 @@ run on the design as it stands and what it showed.
        of ``A_BIST_EN``.
      - minor
      - Functional ``A_MEN`` held low around the change; ``bist_men`` low in
-       the cycle of the change and the next (interface, BIST port).
+       the cycle before the change, the cycle of the change and the next
+       (interface, BIST port).
      - bench run ``bist`` (entry and exit around functional traffic).
    * - R11
      - A winning-bin bit was constant with four bins.

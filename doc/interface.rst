@@ -295,8 +295,11 @@ The controller selects memories with ``bist_en`` and drives ``bist_addr``,
 macro's BIST port would, one cycle earlier. Writes go to every selected
 memory. A read returns the word of the lowest-numbered selected memory on
 ``bist_dout`` five cycles after the read cycle, and ``bist_dout`` holds it
-until the next read's data. ``bist_men`` must be 0 in the cycle in which
-``bist_en`` changes and in the cycle after.
+until the next read's data. ``bist_men`` must be 0 in the cycle before
+``bist_en`` changes, in the cycle in which it changes and in the cycle
+after. Both travel through the same two registers, so a BIST access in the
+cycle before the change would reach the macro in the cycle before its
+``A_BIST_EN`` changes.
 
 Requests that meet
 ------------------

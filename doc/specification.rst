@@ -381,7 +381,8 @@ The macros forbid any access in the cycle before and the cycle after their
 ``A_BIST_EN`` changes. The block holds a memory's functional enable low while
 its select is set at the port stage or the memory stage, and for one cycle
 after the memory stage clears. The controller must hold ``bist_men`` low in
-the cycle in which it changes ``bist_en`` and in the cycle after.
+the cycle before it changes ``bist_en``, in the cycle of the change and in
+the cycle after.
 
 The sequencer starts no burst while any ``bist_en`` bit is set. Bursts
 already in flight when ``bist_en`` rises give undefined LLRs, and the BIST

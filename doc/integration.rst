@@ -1,0 +1,90 @@
+Integrating Limoges-MHD
+=======================
+
+``mhd`` is delivered as a hard macro with its GDS, LEF abstract, Liberty
+views at the slow and fast corners, netlist, SPEF and SDC. This page tells
+you what the chip must provide around it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+     - Notes
+   * - ``clk``
+     - 137.5 MHz (7.2727 ns)
+     - asynchronous to ``pclk``
+     - core clock, south edge; 25 MHz in scan shift
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - asynchronous to ``clk``
+     - APB clock, north edge; 25 MHz in scan shift
+
+The block balances its own trees. The port budgets in the SDC count from the
+mean clock arrival at the port registers, so the chip's clock tree should
+reach the ``clk`` and ``pclk`` pins with the latency that the Liberty views
+assume (zero at the pin).
+
+Resets
+------
+
+``rst_n`` and ``presetn`` may be asserted at any time without a clock and must
+be released while their clock runs; the block synchronizes the release. Each
+may be used alone, with the effects given in the specification's Clocks,
+resets and crossings section. In scan test (``test_mode`` = 1) the reset pins
+drive the registers directly, so the tester controls them.
+
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Budget (mode func)
+   * - west
+     - ``s_axis_*`` from the channelizer
+     - 2.9 ns in, 2.9 ns out
+   * - east
+     - ``llr_*`` to the turbo decoder
+     - 3.6 ns in, 3.6 ns out, 50 fF
+   * - north
+     - ``apb_*``, ``pclk``, ``presetn``
+     - 8 ns each way on ``pclk``
+   * - south
+     - ``bist_*``
+     - 3.3 ns each way
+   * - south
+     - ``scan_*``, ``scan_en``, ``test_mode``, ``clk``, ``rst_n``
+     - scan ports 10 ns in mode shift
+
+Inputs are assumed driven by ``sg13g2_buf_4``, and outputs see 20 fF unless
+stated. The decoder sits across the die: ``llr_stop`` is registered at the
+east edge and every LLR output comes from a register there, so the chip's
+wire delay comes out of the 3.6 ns budget only.
+
+What the chip must guarantee
+----------------------------
+
+- The decoder absorbs up to two LLR records counted from the first cycle in
+  which it drives ``llr_stop`` high.
+- The BIST controller keeps ``bist_men`` low in the cycle before it changes
+  ``bist_en``, the cycle of the change and the cycle after, and runs BIST
+  with the detector idle.
+- ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 in functional use.
+- Configuration writes reach the detector within 20 ``pclk`` cycles; write
+  the settings before the burst that must use them.
+
+Scan and BIST
+-------------
+
+Full scan uses eight chains of equal length, from ``scan_in[7:0]`` to
+``scan_out[7:0]``, shifted with ``scan_en`` = 1 and ``test_mode`` = 1 at
+25 MHz on both clocks. Every clock gate opens while ``scan_en`` is 1. The
+six SRAMs share one BIST port (interface, BIST port); ``bist_en`` bit 0 and
+1 select the sample buffers and bit 2+b the forward-metric store of bin b.
