@@ -483,3 +483,155 @@ An APB reset alone must not change the configuration word while the core can
 still copy it. The held words of both crossings have no reset and are
 reloaded only when request and acknowledge are both seen low, as described
 in `Clocks, resets and crossings`_.
+
+Floorplan and budgets
+---------------------
+
+The floorplan follows the data from west to east. Samples enter at the west
+edge between the two sample buffers, the sequencer broadcasts them from the
+west column to the bins, each bin works in a horizontal band under its own
+metric store, and the merge and the output register sit in the east column
+next to the LLR port. The floorplan script (``flow/scripts/floorplan.tcl``)
+derives every size below from the synthesized netlist and the macros' LEF, so
+a change of ``NUM_BINS`` or of the RTL moves the outline with it until RTL
+freeze.
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle sized for 56% starting utilization:
+
+.. code-block:: text
+
+   A_cells = standard-cell area of the synthesized netlist, ABC buffers removed
+   A_core  = (A_cells + A_macros) / 0.56
+   H       = sqrt(A_core / 1.5), rounded to the 3.78 um row
+   W       = A_core / H, rounded to the 0.48 um site
+
+Tie cells that the placer adds for registers without a reset (one
+``sg13g2_tiehi`` on each ``RESET_B``) and the growth from scan replacement
+come on top of this figure. The die adds 7.56 um (two rows) above and below
+the core and 11.52 um at the sides, which keeps the die at 3:2 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (NUM_BINS = 4, current RTL)
+     - Value
+   * - standard cells without ABC buffers
+     - 699,444 um2
+   * - six macros
+     - 428,976 um2
+   * - core
+     - 1736.64 x 1160.46 um
+   * - die
+     - 1759.68 x 1175.58 um
+
+Macros
+~~~~~~
+
+The ``NUM_BINS`` metric stores (784.48 x 118.78 um) form one column of
+horizontal strips, orientation R0, so that their pins face down into the band
+below. The top strip is flush with the north core edge and the strips repeat
+every ``H / N`` down the core, so that the band under each strip is
+
+.. code-block:: text
+
+   band = (H - N x 118.78) / N          171.34 um for N = 4
+
+Each band holds its bin's store registers and ACS array, about 71,000 um2 at
+the first synthesis, which at 70% local density needs 130 um of a 784 um
+wide band. The script stops when the band falls below 130 um, which happens
+beyond four bins in one column. The LLR unit and the bin's input registers
+spill into the columns beside the strips.
+
+The space beside the column is split 2:1 between the west and the east
+column. The west column holds the sample buffers, the sequencer and the
+broadcast register, the register file, BIST and each bin's derotator and
+branch-metric unit, about twice the area of the merge and output logic in the
+east column. For N = 4 the strips start at x = 646.08 um.
+
+The two sample buffers (236.80 x 118.78 um) sit at the west core edge, one R0
+above and one MX below, so that their pins face each other across a 60.48 um
+channel (16 rows) at mid height. The channel holds the capture and BIST
+registers of both buffers, 12 rows between two pin keep-outs of two rows.
+
+Keep-outs and blockages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Size
+     - Reason
+   * - pin edge of every macro
+     - 7.56 um (two rows)
+     - lets the 346 Metal2 pins of a store escape before they meet cell pins
+   * - other macro edges
+     - 3.78 um (one row) and 3.84 um (eight sites)
+     - keeps cells out of the macro's edge and leaves no sliver rows
+   * - 40 um west of the strip column, full height
+     - at most 40% cell density
+     - leaves tracks for the broadcast, BIST, stop and configuration trees
+       where they turn into the bands
+
+Pins
+~~~~
+
+Pins are on Metal2 at the north and south edges and on Metal3 at the west and
+east edges, at least two tracks apart, and never on an edge segment that a
+macro covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Segment
+   * - ``s_axis_*``
+     - west
+     - the channel between the sample buffers, less the keep-outs
+   * - ``llr_*``
+     - east
+     - middle third, next to the merge and output register
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - north
+     - over the west column, next to the register file
+   * - ``bist_*``
+     - south
+     - under the strip column
+   * - ``scan_*``, ``test_mode``, ``clk``, ``rst_n``
+     - south
+     - under the west column
+
+Power grid
+~~~~~~~~~~
+
+The standard cells take their supply from Metal1 rails (0.44 um) along the
+rows. TopMetal1 straps 3.2 um wide run north to south, VDD and VSS in turn
+every 37.8 um (75.6 um for each net), and are the block's supply pins, so the
+chip's TopMetal2 grid lands on them. Via stacks join each rail to each strap.
+Over every SRAM a macro grid of Metal5 straps 1.6 um wide, every 7.5 um in
+turn (15 um for each net), crosses the macro's Metal4 pins and joins them to
+TopMetal1. ``VDD!`` and ``VDDARRAY!`` both go to VDD and ``VSS!`` to VSS.
+Nothing is drawn on TopMetal2.
+
+The pitch is set by routing, not by drop. At an assumed 100 mW (85 mA at
+1.2 V), each TopMetal1 strap carries 3.5 mA, which drops 3.4 mV along
+1,160 um fed only at its ends (0.021 ohm a square). A rail segment between
+two straps carries 11 uA through a via stack of about 12 ohm (0.14 mV), and
+the rail itself adds 0.03 mV. The total, about 0.3% of the supply, leaves
+most of the 3% limit to the chip grid above. Sign-off measures the drop with
+the real feed points.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven and routability-driven at a target density
+of 0.65. Timing is repaired at placement for setup only, with ideal clocks.
+Hold is repaired after the clock tree, because each SRAM clock pin is meant
+to run about 1 ns ahead of its branch, which ideal clocks do not show.
+Registers are replaced by their scan twins before the power grid is built,
+and the scan enables are connected then. The chains are stitched by location
+after global placement, in a stage of its own.
