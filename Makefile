@@ -9,9 +9,9 @@ export FLOW_HOME
 
 # Pin the thread count, at most 8
 THREADS := 4
-NUM_BINS ?= 4
+NUM_BINS ?= 3
 
-ifeq ($(NUM_BINS),4)
+ifeq ($(NUM_BINS),3)
 BUILD := $(CURDIR)/build/flow
 else
 BUILD := $(CURDIR)/build/flow/bins$(NUM_BINS)

@@ -1,7 +1,7 @@
 Integrating Limoges-MHD
 =======================
 
-``mhd`` is delivered as a hard macro with its GDS, LEF abstract, Liberty
+``mhd`` (built with ``NUM_BINS = 3``) is delivered as a hard macro with its GDS, LEF abstract, Liberty
 views at the slow and fast corners, netlist, SPEF and SDC. This page tells
 you what the chip must provide around it.
 
@@ -86,5 +86,5 @@ Scan and BIST
 Full scan uses eight chains of equal length, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted with ``scan_en`` = 1 and ``test_mode`` = 1 at
 25 MHz on both clocks. Every clock gate opens while ``scan_en`` is 1. The
-six SRAMs share one BIST port (interface, BIST port); ``bist_en`` bit 0 and
+five SRAMs share one BIST port (interface, BIST port); ``bist_en`` bit 0 and
 1 select the sample buffers and bit 2+b the forward-metric store of bin b.

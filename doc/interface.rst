@@ -1,7 +1,7 @@
 Limoges-MHD interface
 =====================
 
-``mhd`` has one parameter, ``NUM_BINS`` (3 to 6, built with 4). Below,
+``mhd`` has one parameter, ``NUM_BINS`` (3 to 6, built with 3). Below,
 ``BW = clog2(NUM_BINS)`` is the width of the winning-bin field, 2 for 3 and 4
 bins and 3 for 5 and 6. Every port is sampled or launched on the rising edge
 of its clock. A cycle named "cycle c" ends at the rising edge that samples

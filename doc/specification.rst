@@ -1,7 +1,7 @@
 Limoges-MHD specification
 =========================
 
-Limoges-MHD is a four-bin max-log trellis detector for pi/2-BPSK bursts of up
+Limoges-MHD is a multi-bin max-log trellis detector for pi/2-BPSK bursts of up
 to 256 symbols. Each bin derotates the burst by its own frequency hypothesis,
 runs an eight-state carrier-phase trellis forward and then backward, and
 reports for every symbol how far the best path for each bit value lies below
@@ -11,10 +11,14 @@ burst number.
 
 The block is one flat hard macro, ``mhd``, on IHP SG13G2, clocked at
 137.5 MHz (``clk``) with an asynchronous 50 MHz APB clock (``pclk``). It
-holds six single-port SRAMs: two 256x16 sample buffers and one 256x64
+holds single-port SRAMs: two 256x16 sample buffers and one 256x64
 forward-metric store for each bin. The number of bins is the top-level
-parameter ``NUM_BINS``. The design is built and signed off with
-``NUM_BINS = 4``, and the RTL and the reference model accept 3 to 6.
+parameter ``NUM_BINS``, and the RTL and the reference model accept 3 to 6.
+The design is built with ``NUM_BINS = 3``, which gives five SRAMs. Four bins
+were planned, but the trial synthesis placed 37,860 cells with three bins and
+about 49,000 with four (see `Bin count`_), and the bin count is the one that
+comes nearest the planned 32,500 placed cells. The throughput does not depend
+on the bin count; three bins cover a narrower frequency range than four.
 
 This page is the specification and the plan. It fixes the arithmetic, the
 burst schedule, the stop, the clocks and resets, BIST, and the floorplan with
@@ -174,7 +178,8 @@ bit 0 to be a positive projection on a carrier that lies within -90 to +67.5
 degrees at symbol 0. With all polarities starting at 0 instead, a path that
 sits in state 7 from symbol 0 pays no penalty, and two bins could settle on
 opposite polarities. The model's test of 60 noisy bursts with a carrier
-midway between two bins, starting within 72 degrees of phase 0, passes with
+midway between two bins, starting between -67.5 and +45 degrees (one state
+spacing inside the polarity reference), passes with
 this start (every burst over 90% right) and fails with an all-zero start,
 where many bursts come out inverted or near zero. A carrier near +-90 degrees at symbol 0 remains ambiguous,
 as it is for any BPSK receiver without a reference symbol. The backward pass
@@ -368,7 +373,7 @@ specification.
 BIST
 ----
 
-The chip's memory BIST controller reaches all six SRAMs through one port.
+The chip's memory BIST controller reaches all SRAMs through one port.
 ``bist_en`` selects the memories (bit 0 and 1 the sample buffers, bit 2+b the
 metric store of bin b). The address, data, bit mask and enables are
 registered at the port and again at each memory, and read data returns

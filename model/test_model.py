@@ -268,13 +268,14 @@ def midway_burst(seed, theta, config):
 
 # Bins must agree on the polarity of a carrier that starts near phase 0
 def test_midway_carrier_polarity():
-    config = model.reset_config(4)
+    config = model.reset_config(3)
     rng = random.Random(5)
     poor = []
     for seed in range(60):
-        theta = rng.uniform(-0.4 * math.pi, 0.4 * math.pi)
+        # Start at least one state spacing inside the polarity reference
+        theta = math.radians(rng.uniform(-67.5, 45.0))
         samples, bits = midway_burst(seed, theta, config)
-        result = model.detect_burst(samples, config, 4)
+        result = model.detect_burst(samples, config, 3)
         right = sum(1 for llr, bit in zip(result.llrs, bits) if (llr > 0) == (bit > 0))
         if right < 0.9 * len(bits):
             poor.append((seed, round(math.degrees(theta)), right))

@@ -1,7 +1,7 @@
 // Limoges-MHD detector
 
 module mhd #(
-  parameter int NUM_BINS = 4
+  parameter int NUM_BINS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -2,7 +2,7 @@
 
 module mhd_tb;
 
-  localparam int NUM_BINS = 4;
+  localparam int NUM_BINS = 3;
   localparam int BW = 2;
   localparam int NUM_MEMORIES = NUM_BINS + 2;
   localparam int BURST_LSB = 14 + BW;
@@ -1246,7 +1246,7 @@ module mhd_tb;
   task automatic run_bist();
     longint records_before;
 
-    $display("bist: write and read-back of all six memories");
+    $display("bist: write and read-back of all memories");
     bist_memory_test();
 
     $display("bist: case store, then its forward-metric stores read through BIST");
@@ -1258,7 +1258,7 @@ module mhd_tb;
     $display("bist: a stop held during a BIST sequence");
     stop_hold = 1'b1;
     clk_wait(2);
-    bist_short_sequence(3);
+    bist_short_sequence(NUM_BINS - 1);
     stop_hold = 1'b0;
 
     $display("bist: case wrap after BIST");

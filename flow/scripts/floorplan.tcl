@@ -33,10 +33,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give every tied pin its own tie cell
+# Give every tied pin a tie cell
 set stdcell_lib [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
 repair_tie_fanout $stdcell_lib/sg13g2_tielo/L_LO
 repair_tie_fanout $stdcell_lib/sg13g2_tiehi/L_HI
+
+# Share each tie cell among up to eight pins
+# Registers without a reset hold RESET_B high, and a tie cell of its own for
+# each of them would add a cell per register. Pins are grouped in name order,
+# which keeps the bits of one register together.
+foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
+  set master [[ord::get_db] findMaster $tie_master]
+  set output [$master findMTerm [expr {$tie_master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm [$output getName]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set loads [lsort -dictionary -index 0 $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set tie [odb::dbInst_create $block $master "${tie_master}_shared_$group"]
+    set net [odb::dbNet_create $block "${tie_master}_shared_net_$group"]
+    [$tie findITerm [$output getName]] connect $net
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] connect $net
+    }
+    incr group
+  }
+  puts "floorplan: [llength $loads] pins on $group shared $tie_master cells"
+}
 
 # Remove the buffers that ABC inserted
 remove_buffers
