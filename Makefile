@@ -88,7 +88,18 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/global_place.$(GLOBAL_KEY)
 
 # Checks
 early: place
-	signoff run signoff/mhd.toml --early $(BUILD)/3_place.odb
+	signoff run signoff/mhd.toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
+
+# Checks of every landing: model, bench, coverage, mutants, flow to placement
+.PHONY: test test-model test-function
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+test-function:
+	signoff run signoff/mhd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+
+test: test-model test-function ci-flow check-floorplan early
+	@echo "test: 5 passed, 0 failed"
 
 check-floorplan: place
 	MHD_SCAN_STITCHED=0 $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -15,9 +15,9 @@ holds single-port SRAMs: two 256x16 sample buffers and one 256x64
 forward-metric store for each bin. The number of bins is the top-level
 parameter ``NUM_BINS``, and the RTL and the reference model accept 3 to 6.
 The design is built with ``NUM_BINS = 3``, which gives five SRAMs. Four bins
-were planned, but the trial synthesis placed 37,860 cells with three bins and
-about 49,000 with four (see `Bin count`_), and the bin count is the one that
-comes nearest the planned 32,500 placed cells. The throughput does not depend
+were planned, but trial placement gave 37,860 cells with three bins and
+49,581 with four (runs place-03 and synth-bins), and the bin count is the one
+that comes nearest the planned 32,500 placed cells. The throughput does not depend
 on the bin count; three bins cover a narrower frequency range than four.
 
 This page is the specification and the plan. It fixes the arithmetic, the

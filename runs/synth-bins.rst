@@ -19,13 +19,13 @@ override (``make synth NUM_BINS=N``), mapped at the slow corner with
      - 1,517
      - 34,581
      - 5,560
-     - not placed
+     - 37,860 (place-03)
    * - 4
      - 47,261
      - 1,970
      - 45,291
      - 7,118
-     - 55,293 (place-02)
+     - 55,293 (place-02), 49,581 with shared tie cells
    * - 5
      - 58,494
      - 2,446
@@ -36,5 +36,7 @@ override (``make synth NUM_BINS=N``), mapped at the slow corner with
 At four bins the placed count is 10,000 above the synthesized one without
 buffers. Most of that is one ``sg13g2_tiehi`` on the reset pin of each
 register that has no reset in the RTL (6,567 cells), and the rest is port
-and repair buffering. Every count here is well above the planned 32,500
-placed cells, and the nearest is ``NUM_BINS = 3``.
+and repair buffering. With tie cells shared among eight pins (place-03), the
+same flow placed 49,581 cells at four bins and 37,860 at three. Every count
+here is above the planned 32,500 placed cells, and the nearest is
+``NUM_BINS = 3``, with which the design is built.

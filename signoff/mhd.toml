@@ -35,3 +35,37 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own two-register synchronizer"
+
+# Clocks, resets and test controls: driven like the other inputs
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+# Functional ports in scan shift: a quarter of the 40 ns period, as the scan ports
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
