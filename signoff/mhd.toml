@@ -36,6 +36,23 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own two-register synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode connects the reset ports straight to the registers, so that the tester controls reset in scan test"
+
+# Four-phase handshakes between the register file and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.config_acknowledge", "u_regs.status_request", "u_regs.status_acknowledge"]
+reason = "request and acknowledge levels of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_hold", "u_regs.status_hold"]
+reason = "held words, loaded only while request and synchronized acknowledge are both low and copied on the synchronized request"
+
 # Clocks, resets and test controls: driven like the other inputs
 [[timing.port]]
 name = "clk"
