@@ -228,4 +228,15 @@ module mhd_regs #(
     end
   end
 
+  // Check that a held word never moves while the other side can copy it
+  // A reset of either domain must not change it either, so the checks run
+  // through resets.
+  config_hold_stable : assert property (
+    @(posedge pclk) (config_request || config_acknowledge_seen) |=> $stable(config_hold)
+  );
+
+  status_hold_stable : assert property (
+    @(posedge clk) (status_request || status_acknowledge_seen) |=> $stable(status_hold)
+  );
+
 endmodule

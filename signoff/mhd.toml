@@ -86,3 +86,8 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# A reset of the APB domain alone must leave the held configuration word alone
+[[fault]]
+patch = "tests/faults/config_hold_reset.patch"
+fails = "bench"
