@@ -91,3 +91,8 @@ load_ff = 20
 [[fault]]
 patch = "tests/faults/config_hold_reset.patch"
 fails = "bench"
+
+# Short bursts must not overwrite an end-of-burst metric that the merge still needs
+[[fault]]
+patch = "tests/faults/sequencer_no_gap.patch"
+fails = "bench"
