@@ -489,6 +489,60 @@ still copy it. The held words of both crossings have no reset and are
 reloaded only when request and acknowledge are both seen low, as described
 in `Clocks, resets and crossings`_.
 
+Verification
+------------
+
+The reference model (``model/mhd_model.py``) implements the arithmetic above
+and writes the test cases in ``tests/cases/`` with their generator. Its own
+tests compare the wrapped 8-bit arithmetic with an unbounded max-log detector
+at every penalty and bin count, bound the metric spread and the deficits,
+check the sine and cosine table, and hold the committed vectors to the
+generator.
+
+The self-checking bench (``tb/mhd_tb.sv``) checks every LLR record against
+the model's vectors and every port rule of the interface specification. It
+has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - twelve 256-symbol bursts back to back, ``FIGURE burst_cycles``
+   * - ``lengths``
+     - 40 bursts of 1 to 256 symbols, penalties 0 and 15, random gaps and stops
+   * - ``penalty``
+     - clean full-scale bursts at penalties 11 to 15
+   * - ``wrap``
+     - a carrier drifting across the ring wrap, a carrier midway between bins,
+       end metrics across a multiple of 256
+   * - ``short``
+     - an 8-symbol burst then a 1-symbol burst, lengths 1 to 8 back to back,
+       1-symbol bursts behind 256-symbol bursts, with stops
+   * - ``stop``
+     - stop patterns during fill, at burst ends, mid-burst, and during APB and
+       BIST activity
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, a sample in the first cycle after it
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic, an APB read in the first cycle after it
+   * - ``apb``
+     - every register, reset values, errors, status counts
+   * - ``bist``
+     - every memory through BIST, the stores' read-back, entry and exit around
+       traffic, a stop during BIST
+   * - ``malformed``
+     - bursts without TLAST past 256 samples
+   * - ``scale``
+     - LLR scales 0, 1, 4 and 15
+
+Assertions in the register file check that the crossings' held words never
+move while the other side can copy them, through resets of either domain.
+Sign-off adds coverage, mutants, gate-level simulation, equivalence and the
+physical checks, and two planted faults show that the bench catches a held
+word with a reset and a sequencer without the 32-cycle minimum.
+
 Floorplan and budgets
 ---------------------
 
