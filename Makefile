@@ -110,3 +110,8 @@ ci-flow: $(STAMPS)/global_place.$(GLOBAL_KEY)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Supply feed points for sign-off's static drop, from the power grid
+.PHONY: power-sources
+power-sources: floorplan
+	$(OPENROAD) flow/scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log

@@ -68,6 +68,19 @@ stated. The decoder sits across the die: ``llr_stop`` is registered at the
 east edge and every LLR output comes from a register there, so the chip's
 wire delay comes out of the 3.6 ns budget only.
 
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 3.2 um wide
+and 75.6 um apart for each net, running north to south over the whole core.
+TopMetal2 belongs to the chip. The block's static drop is analysed with the
+supply fed only where an assumed chip grid crosses those straps: horizontal
+TopMetal2 straps, 10 um wide, VDD and VSS alternating every 50 um, so that
+each net crosses the block every 100 um, starting 25 um (VDD) and 75 um (VSS)
+above the die's south edge. If your grid is sparser, the block's drop grows,
+and the specification's 3% per rail is shared between the block and the chip
+grid, since their drops add.
+
 What the chip must guarantee
 ----------------------------
 

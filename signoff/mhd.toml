@@ -1,5 +1,5 @@
 # Limoges-MHD flat block
-include = "signoff/mhd.limits.toml"
+include = ["signoff/mhd.limits.toml", "signoff/mhd_power.toml"]
 design = "design.json"
 patience = 4
 
