@@ -293,7 +293,8 @@ BIST port
 The controller selects memories with ``bist_en`` and drives ``bist_addr``,
 ``bist_din``, ``bist_bm``, ``bist_men``, ``bist_wen`` and ``bist_ren`` as the
 macro's BIST port would, one cycle earlier. Writes go to every selected
-memory. A read returns the word of the lowest-numbered selected memory on
+memory. An idle detector makes no functional access to any memory, so a word
+written through BIST keeps its value until the next burst. A read returns the word of the lowest-numbered selected memory on
 ``bist_dout`` five cycles after the read cycle, and ``bist_dout`` holds it
 until the next read's data. ``bist_men`` must be 0 in the cycle before
 ``bist_en`` changes, in the cycle in which it changes and in the cycle

@@ -423,6 +423,8 @@ module mhd_tb;
 
   longint      bist_due[$];
   logic [63:0] bist_value[$];
+  string       bist_label[$];
+  string       bist_held_label = "";
   logic [63:0] bist_held = '0;
   bit          bist_holding = 1'b0;
   longint      bist_reads_checked = 0;
@@ -435,16 +437,42 @@ module mhd_tb;
       bist_holding = 1'b0;
       bist_due.delete();
       bist_value.delete();
+      bist_label.delete();
     end else if (bist_due.size() != 0 && bist_due[0] == cycle) begin
       void'(bist_due.pop_front());
       bist_held = bist_value.pop_front();
+      bist_held_label = bist_label.pop_front();
       bist_holding = 1'b1;
       bist_reads_checked++;
       if (bist_dout !== bist_held) begin
-        fail($sformatf("bist_dout five cycles after the read: expected %016h seen %016h", bist_held, bist_dout));
+        fail($sformatf("bist_dout five cycles after the read of %s: expected %016h seen %016h",
+                       bist_held_label, bist_held, bist_dout));
       end
     end else if (bist_holding && bist_dout !== bist_held) begin
-      fail($sformatf("bist_dout did not hold the last read word: expected %016h seen %016h", bist_held, bist_dout));
+      fail($sformatf("bist_dout did not hold the word read from %s: expected %016h seen %016h",
+                     bist_held_label, bist_held, bist_dout));
+    end
+  end
+
+  // Check the bench's own BIST stimulus against the select rule of the BIST port
+  logic [NUM_MEMORIES-1:0] bist_en_history[3];
+  logic                    bist_men_history[3];
+  longint                  bist_select_changes = 0;
+
+  always @(posedge clk) begin
+    for (int i = 2; i > 0; i--) begin
+      bist_en_history[i]  = bist_en_history[i-1];
+      bist_men_history[i] = bist_men_history[i-1];
+    end
+    bist_en_history[0]  = bist_en;
+    bist_men_history[0] = bist_men;
+    if (cycle >= 2 && bist_en_history[1] !== bist_en_history[2]) begin
+      bist_select_changes++;
+      if (bist_men_history[0] !== 1'b0 || bist_men_history[1] !== 1'b0 || bist_men_history[2] !== 1'b0) begin
+        fail($sformatf("bench error, bist_en changed from %b to %b with bist_men %b, %b, %b in the cycles before, of and after the change",
+                       bist_en_history[2], bist_en_history[1],
+                       bist_men_history[2], bist_men_history[1], bist_men_history[0]));
+      end
     end
   end
 
@@ -452,13 +480,14 @@ module mhd_tb;
     return memory < 2 ? 64'h0000_0000_0000_FFFF : '1;
   endfunction
 
-  // Change the select with bist_men low in that cycle and the next
+  // Change the select with bist_men low in the cycle before, the cycle of the change and the cycle after
   task automatic bist_select(input logic [NUM_MEMORIES-1:0] select);
     @(negedge clk);
-    bist_en  = select;
     bist_men = 1'b0;
     bist_wen = 1'b0;
     bist_ren = 1'b0;
+    @(negedge clk);
+    bist_en = select;
     @(negedge clk);
   endtask
 
@@ -494,7 +523,7 @@ module mhd_tb;
   endtask
 
   // Read a word and queue its expected value
-  task automatic bist_read(input logic [7:0] address, input logic [63:0] expected);
+  task automatic bist_read(input logic [7:0] address, input logic [63:0] expected, input string label = "");
     @(negedge clk);
     bist_men  = 1'b1;
     bist_wen  = 1'b0;
@@ -504,6 +533,7 @@ module mhd_tb;
     bist_bm   = {$urandom, $urandom};
     bist_due.push_back(cycle + 5);
     bist_value.push_back(expected);
+    bist_label.push_back(label == "" ? $sformatf("word %0d", address) : label);
   endtask
 
   function automatic int lowest_memory(input logic [NUM_MEMORIES-1:0] select);
@@ -518,7 +548,7 @@ module mhd_tb;
     if (!memory_known[memory][address]) begin
       fail($sformatf("bench error, memory %0d word %0d read before it was written", memory, address));
     end
-    bist_read(address, memory_model[memory][address]);
+    bist_read(address, memory_model[memory][address], $sformatf("memory %0d word %0d", memory, address));
   endtask
 
   task automatic bist_drain();
@@ -1229,12 +1259,37 @@ module mhd_tb;
     end
   endtask
 
+  // Fill every memory, leave all of them deselected with the detector idle, then read every word back
+  task automatic bist_retention_test();
+    for (int memory = 0; memory < NUM_MEMORIES; memory++) begin
+      logic [NUM_MEMORIES-1:0] select = NUM_MEMORIES'(1 << memory);
+      bist_select(select);
+      for (int address = 0; address < 256; address++) begin
+        bist_write(select, 8'(address), {$urandom, $urandom}, '1);
+      end
+    end
+    bist_select('0);
+    bist_idle(100);
+
+    for (int memory = 0; memory < NUM_MEMORIES; memory++) begin
+      logic [NUM_MEMORIES-1:0] select = NUM_MEMORIES'(1 << memory);
+      bist_select(select);
+      for (int address = 0; address < 256; address++) begin
+        bist_read_model(select, 8'(address));
+      end
+      bist_drain();
+      $display("bist: memory %0d kept all 256 words while deselected, %0d reads checked so far",
+               memory, bist_reads_checked);
+    end
+    bist_select('0);
+  endtask
+
   task automatic bist_check_stores();
     for (int bin = 0; bin < NUM_BINS; bin++) begin
       logic [NUM_MEMORIES-1:0] select = NUM_MEMORIES'(1 << (2 + bin));
       bist_select(select);
       for (int word = 0; word < case_store_words; word++) begin
-        bist_read(8'(word), case_store[bin * case_store_words + word]);
+        bist_read(8'(word), case_store[bin * case_store_words + word], $sformatf("store of bin %0d word %0d", bin, word));
         if ($urandom_range(3) == 0) bist_idle(1);
       end
       bist_drain();
@@ -1248,6 +1303,9 @@ module mhd_tb;
 
     $display("bist: write and read-back of all memories");
     bist_memory_test();
+
+    $display("bist: every word of every memory kept across select changes and idle cycles");
+    bist_retention_test();
 
     $display("bist: case store, then its forward-metric stores read through BIST");
     run_case("store");
@@ -1322,8 +1380,8 @@ module mhd_tb;
     stop_at_symbol = -1;
     stop_hold = 1'b0;
     check_quiet(1000);
-    $display("run %s: %0d records and %0d bursts matched, %0d BIST reads checked, %0d stop cycles",
-             test_name, records_received, bursts_received, bist_reads_checked, stop_cycles);
+    $display("run %s: %0d records and %0d bursts matched, %0d BIST reads checked, %0d bist_en changes, %0d stop cycles",
+             test_name, records_received, bursts_received, bist_reads_checked, bist_select_changes, stop_cycles);
     $display("BENCH PASS");
     $finish;
   end
