@@ -4,8 +4,9 @@ Design review
 The plan was read against the customer's requirements by readers who had no
 part in it, and each fault they could show with a concrete case is listed
 here with its fix and the test or run that covers it. R1 to R11 come from the
-first review, S1 and S2 from a second one. The status column says what was
-run on the design as it stands and what it showed.
+first review, S1 and S2 from a second one. Every bench run named below passes
+on the design as it stands, in the CI run of each landing; the clock-tree
+and routing runs are named where they have been made.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +113,9 @@ run on the design as it stands and what it showed.
      - As R6: the metric travels with each deficit, and the 32-cycle minimum
        keeps a third burst from reusing its register while the pipeline
        holds the first.
-     - bench run ``short`` (1-symbol bursts behind 256-symbol bursts).
+     - bench run ``short`` (1-symbol bursts behind 256-symbol bursts); the
+       sign-off fault ``sequencer_no_gap``, which removes the minimum and
+       fails ``short``.
    * - S2
      - ``presetn`` alone clears the crossing's held configuration while the
        core's synchronizer still shows the request, so a burst can start with
@@ -121,5 +124,7 @@ run on the design as it stands and what it showed.
      - The held words of both crossings have no reset, and the sender reloads
        only when request and acknowledge are both low (specification, Clocks,
        resets and crossings).
-     - bench run ``reset_apb`` (``presetn`` alone in mid-traffic); the
-       crossing structure in the sign-off crossings check (not run yet).
+     - bench run ``reset_apb`` (``presetn`` alone in mid-traffic) with the
+       register file's assertions that a held word never moves while it can
+       be copied; the sign-off fault ``config_hold_reset``, which gives the
+       word a reset and fails ``reset_apb``; the sign-off crossings check.

@@ -543,6 +543,27 @@ Sign-off adds coverage, mutants, gate-level simulation, equivalence and the
 physical checks, and two planted faults show that the bench catches a held
 word with a reset and a sequencer without the 32-cycle minimum.
 
+Three drawn mutants survive the bench, and no test at the ports can show
+them, for the reasons below. A fourth, which lets the status word reload
+while its request is low, fails only the register file's assertion, which
+the mutant runs leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - the sequencer's fetch valid loses its reset
+     - During a core reset it loads the read valid, which is held at 0, and
+       the synchronizer holds the reset for at least two edges, so it is 0 at
+       every release.
+   * - the derotator's configuration load is always enabled
+     - The broadcast configuration changes only on the edge that starts a
+       forward pass, so every extra load writes the value already held.
+   * - sample buffer 1's capture enable is stuck on
+     - It only opens the buffer's clock gate; the capture register reloads
+       the SRAM output, which changes only on a read that is captured anyway.
+
 Floorplan and budgets
 ---------------------
 
