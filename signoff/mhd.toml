@@ -96,3 +96,29 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/sequencer_no_gap.patch"
 fails = "bench"
+
+# Port bits that the register map and the stream format leave unused
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[16]", "apb_rdata[17]", "apb_rdata[18]", "apb_rdata[20]", "apb_rdata[21]", "apb_rdata[23]", "apb_rdata[25]", "apb_rdata[28]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "the APB data bus is 32 bits wide, every register but ID holds at most 16 bits, and these are the zero bits of the ID's 0x4D48"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB accesses are word accesses, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[6]", "s_axis_tdata[7]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "the sample format carries 6-bit I and Q in bits 5 to 0 and 13 to 8, and the stream pads each to a byte"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a pclk register to a clk register"
