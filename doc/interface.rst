@@ -214,8 +214,9 @@ The stream follows AXI4-Stream: a sample transfers in a cycle in which
 ``s_axis_tvalid`` and ``s_axis_tready`` are both 1, and the source must hold
 its data until then. ``s_axis_tready`` is 0 while ``rst_n`` is low and rises
 no earlier than the third rising edge of ``clk`` after ``rst_n`` rises. It is
-also 0 while both sample buffers hold bursts waiting for detection, and from
-the cycle after the registered stop rises until the stop ends. Bursts are
+also 0 while both sample buffers are taken (one burst in detection and one
+complete burst waiting, or both waiting), and from the cycle after the
+registered stop rises until the stop ends. Bursts are
 delimited as in the specification's Malformed bursts section.
 
 Registers
@@ -223,7 +224,8 @@ Registers
 
 The register file is on ``pclk``. Every access takes a setup cycle and at
 least two access cycles: ``apb_ready`` is 1 in the second cycle of the
-access phase, and 0 while ``presetn`` is low. Unused bits read 0 and ignore
+access phase, and 0 while ``presetn`` is low. An access whose first access
+cycle falls on the release of the APB reset synchronizer takes one more. Unused bits read 0 and ignore
 writes.
 
 .. list-table::
@@ -296,7 +298,9 @@ macro's BIST port would, one cycle earlier. Writes go to every selected
 memory. An idle detector makes no functional access to any memory, so a word
 written through BIST keeps its value until the next burst. A read returns the word of the lowest-numbered selected memory on
 ``bist_dout`` five cycles after the read cycle, and ``bist_dout`` holds it
-until the next read's data. ``bist_men`` must be 0 in the cycle before
+until the next read's data. A sample buffer's word holds a sample as the
+stream carries it, I in bits 5..0 and Q in bits 13..8, and reads with zeros
+in bits 63..16. ``bist_men`` must be 0 in the cycle before
 ``bist_en`` changes, in the cycle in which it changes and in the cycle
 after. Both travel through the same two registers, so a BIST access in the
 cycle before the change would reach the macro in the cycle before its
