@@ -31,7 +31,12 @@ FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),$(SESSION) flow/scripts/floorpl
 SCAN_KEY := $(call content_key,$(FLOORPLAN_KEY),$(SESSION) flow/scripts/scan.tcl)
 PDN_KEY := $(call content_key,$(SCAN_KEY),$(SESSION) flow/scripts/pdn.tcl)
 GLOBAL_KEY := $(call content_key,$(PDN_KEY),$(SESSION) flow/scripts/global_place.tcl)
-PLACE_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/image.tcl constraints/mhd_shift.sdc)
+STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tcl)
+PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/image.tcl constraints/mhd_shift.sdc)
+CTS_KEY := $(call content_key,$(PLACE_KEY),$(SESSION) flow/scripts/cts.tcl)
+ROUTE_KEY := $(call content_key,$(CTS_KEY),$(SESSION) flow/scripts/route.tcl)
+GDS_KEY := $(call content_key,$(ROUTE_KEY),)
+VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl)
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) VERILOG_TOP_PARAMS="NUM_BINS $(NUM_BINS)" \
@@ -45,12 +50,17 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 stage = mkdir -p $(LOGS) && rm -f $(STAMPS)/$(1).* && \
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
-.PHONY: synth floorplan global_place place early check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan global_place stitch place cts route gds views signoff early check-floorplan ci-flow clean-flow
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/pdn.$(PDN_KEY)
 global_place: $(STAMPS)/global_place.$(GLOBAL_KEY)
+stitch: $(STAMPS)/stitch.$(STITCH_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+gds: $(STAMPS)/gds.$(GDS_KEY)
+views: $(STAMPS)/views.$(VIEWS_KEY)
 
 # Synthesis by OpenROAD-flow-scripts
 $(STAMPS)/synth.$(SYNTH_KEY):
@@ -78,7 +88,11 @@ $(STAMPS)/global_place.$(GLOBAL_KEY): $(STAMPS)/pdn.$(PDN_KEY)
 	$(call stage,global_place)
 	touch $@
 
-$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/global_place.$(GLOBAL_KEY)
+$(STAMPS)/stitch.$(STITCH_KEY): $(STAMPS)/global_place.$(GLOBAL_KEY)
+	$(call stage,stitch)
+	touch $@
+
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/stitch.$(STITCH_KEY)
 	$(call stage,place)
 	MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_func.log
 	MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_shift.log
@@ -86,23 +100,83 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/global_place.$(GLOBAL_KEY)
 	convert $(BUILD)/3_place_full.png -colors 16 PNG8:$(BUILD)/3_place.png
 	touch $@
 
+# Clock tree
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	$(call stage,cts)
+	MHD_STAGE=4_cts MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_cts_func.log
+	MHD_STAGE=4_cts MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_cts_shift.log
+	touch $@
+
+# Routing
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	$(call stage,route)
+	MHD_STAGE=6_final MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_final_func.log
+	MHD_STAGE=6_final MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_final_shift.log
+	MHD_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOGS)/image_final.log
+	convert $(BUILD)/6_final_full.png -colors 16 PNG8:$(BUILD)/6_final.png
+	touch $@
+
+# GDS, the SRAM layouts merged
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/gds.* $(BUILD)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=mhd -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
+		-rd seal_file="" -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	touch $@
+
+# Hand-off views
+VIEWS := $(CURDIR)/build/views
+$(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
+	rm -f $(STAMPS)/views.*
+	mkdir -p $(VIEWS)
+	for view in slow fast common; do \
+		MHD_VIEW=$$view MHD_VIEWS=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_$$view.log; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEWS)/mhd.gds
+	touch $@
+
+# Sign-off from a clean checkout
+# Every part runs even when an earlier one fails, and the target fails if any did.
+include tests/scan_shift/Makefile.inc tests/xcheck/Makefile.inc
+
+signoff:
+	$(MAKE) --no-print-directory views
+	status=0; \
+	signoff run signoff/mhd.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
+
 # Checks
 early: place
 	signoff run signoff/mhd.toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
 # Checks of every landing: model, bench, coverage, mutants, flow to placement
-.PHONY: test test-model test-function
+.PHONY: test test-model test-function scan-sim-placed
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 test-function:
 	signoff run signoff/mhd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
-test: test-model test-function ci-flow check-floorplan early
-	@echo "test: 5 passed, 0 failed"
+# The placed database already has its chains, so CI shifts through them
+scan-sim-placed: place
+	THREADS=$(THREADS) tests/scan_shift/run.sh $(BUILD)/3_place.odb build/scan_shift_placed
+
+test: test-model test-function ci-flow check-floorplan early xcheck scan-sim-placed
+	@echo "test: 7 passed, 0 failed"
 
 check-floorplan: place
-	MHD_SCAN_STITCHED=0 $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 ci-flow: $(STAMPS)/global_place.$(GLOBAL_KEY)
 	MHD_MODE=func $(OPENROAD) flow/scripts/check_global_place.tcl 2>&1 | tee $(LOGS)/check_global_place_func.log

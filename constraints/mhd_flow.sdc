@@ -6,3 +6,9 @@ source [file join [file dirname [info script]] mhd_func.sdc]
 # paths at the functional periods
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Time the scan inputs, which the functional file holds at 0, so that hold
+# repair also covers the first link of each chain
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_arrival -max 3.3 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[*]}]

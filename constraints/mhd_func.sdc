@@ -64,10 +64,12 @@ set_input_delay {*}$clk_arrival -min 0.0 $bist_inputs
 set_output_delay {*}$clk_arrival -max 3.3 [get_ports {bist_dout[*]}]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports {bist_dout[*]}]
 
-# South, scan outputs
-# The chains' last registers drive scan_out, which the tester reads only in
-# shift mode: in functional use the port carries no data
-set_false_path -to [get_ports {scan_out[*]}]
+# South, scan ports
+# The chip holds scan_in at 0 in functional use, as the integration notes
+# require, so the chains' first scan inputs carry no path
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_arrival -max 3.3 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
 set_input_delay {*}$clk_arrival 0.0 [get_ports rst_n]

@@ -596,16 +596,16 @@ the core and 11.52 um at the sides, which keeps the die at 3:2 as well.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (NUM_BINS = 4, current RTL)
+   * - Figure (NUM_BINS = 3, current RTL)
      - Value
    * - standard cells without ABC buffers
-     - 699,444 um2
-   * - six macros
-     - 428,976 um2
+     - 540,428 um2
+   * - five macros
+     - 335,796 um2
    * - core
-     - 1736.64 x 1160.46 um
+     - 1533.12 x 1020.60 um
    * - die
-     - 1759.68 x 1175.58 um
+     - 1556.16 x 1035.72 um
 
 Macros
 ~~~~~~
@@ -617,7 +617,7 @@ every ``H / N`` down the core, so that the band under each strip is
 
 .. code-block:: text
 
-   band = (H - N x 118.78) / N          171.34 um for N = 4
+   band = (H - N x 118.78) / N          221.42 um for N = 3
 
 Each band holds its bin's store registers and ACS array, about 71,000 um2 at
 the first synthesis, which at 70% local density needs 130 um of a 784 um
@@ -629,7 +629,7 @@ The space beside the column is split 2:1 between the west and the east
 column. The west column holds the sample buffers, the sequencer and the
 broadcast register, the register file, BIST and each bin's derotator and
 branch-metric unit, about twice the area of the merge and output logic in the
-east column. For N = 4 the strips start at x = 646.08 um.
+east column. For N = 3 the strips start at x = 510.72 um.
 
 The two sample buffers (236.80 x 118.78 um) sit at the west core edge, one R0
 above and one MX below, so that their pins face each other across a 60.48 um
@@ -680,10 +680,12 @@ macro covers.
      - over the west column, next to the register file
    * - ``bist_*``
      - south
-     - under the strip column
+     - under the west column, from 110 um east of the core edge to 10 um
+       short of the strips, so that the BIST port registers sit in the west
+       column and no BIST wire crosses the south store
    * - ``scan_*``, ``test_mode``, ``clk``, ``rst_n``
      - south
-     - under the west column
+     - the first 100 um of the south edge
 
 Power grid
 ~~~~~~~~~~
@@ -715,3 +717,124 @@ to run about 1 ns ahead of its branch, which ideal clocks do not show.
 Registers are replaced by their scan twins before the power grid is built,
 and the scan enables are connected then. The chains are stitched by location
 after global placement, in a stage of its own.
+
+Scan chains
+~~~~~~~~~~~
+
+The 5,560 scan registers form eight chains of 695, each from ``scan_in[i]``
+to ``scan_out[i]``. The stitching stage runs on the globally placed database.
+It orders the pclk registers and then the clk registers along a serpentine of
+40 um stripes that starts at the north-west corner, and cuts that order into
+eight equal parts, so that each chain stays within one region of the core.
+Stripes of 40 um, about twice the mean register spacing, gave the least
+chain wiring: 93 mm, against 94 mm at 25 um and 103 mm at 60 um.
+
+The 132 pclk registers open chain 0, and 563 clk registers follow them. One
+lockup latch, ``scan_lockup_0`` (``sg13g2_dllrq_1`` with ``RESET_B`` tied
+high), sits between the two domains. It is clocked by pclk and is
+transparent while pclk is low, so the first clk register may see its clock
+up to half a period late. No chain ends on the first stage of a synchronizer
+(``stage1`` of ``mhd_sync`` and ``mhd_reset_sync``), because a chain's last
+register drives its ``scan_out`` port in every mode. Each scan port has a
+``sg13g2_buf_2`` of its own, and the tie cell that held ``scan_out`` low in
+the synthesized netlist is removed.
+
+Clock tree
+~~~~~~~~~~
+
+clk gets a trunk to the five clock gates and the 851 ungated registers, with
+a subtree below each gate, and pclk gets a tree of its own. Leaf clusters
+take at most eight registers, because the kit's fanout limit of 8 applies to
+clock nets too. Repeaters are placed every 300 um, with ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. At 100 um and with ``sg13g2_buf_16`` alone, the bins'
+branches came out eleven buffers deep and the mean register saw 3.1 ns
+(run cts-01).
+
+The SRAM clock pins are disconnected while the tree is built, so that the
+tree builder does not balance them with the registers, and are then
+connected to the output of the first buffer below their gate. The gate alone
+gave the macro pins a slew of 0.86 ns at the slow corner.
+
+The tester drives clk and pclk in phase in scan shift, and the kit's scan
+registers keep their D-pin checks in shift mode. pclk is therefore delayed
+at its port, by ``sg13g2_dlygate4sd3_1`` and then ``sg13g2_buf_8`` cells,
+until its mean register arrival lies within 0.05 ns of clk's. After the tree
+the constraints are read again, so that the port budgets count from the
+registers' mean arrival, and setup and hold are repaired at both corners
+with margins of 0.05 ns and 0.08 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run cts-03, placement parasitics)
+     - Slow
+     - Fast
+   * - clk register arrival
+     - 1.98 to 2.95 ns, mean 2.36 ns
+     - 0.95 to 1.74 ns, mean 1.25 ns
+   * - pclk register arrival
+     - 2.30 to 2.39 ns, mean 2.34 ns
+     - 0.98 to 1.06 ns, mean 1.03 ns
+   * - metric-store SRAM clock pins
+     - 1.55 to 1.69 ns
+     -
+   * - sample-buffer SRAM clock pins
+     - 2.42 ns
+     -
+   * - hold buffers
+     - 1,453, of which 371 drive SRAM inputs
+     -
+
+The metric stores' clocks lead the mean register by 0.7 to 0.8 ns, less than
+the 1.0 ns that `Micro-architecture`_ plans, and the sample buffers' clocks
+do not lead at all, because the tree builder delays their gates to match
+their 16-register branches to the rest. Hold at the SRAM inputs is therefore
+met with hold buffers as well as by the early clock.
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to TopMetal1 and clocks on Metal2 to Metal5.
+Nothing is routed on TopMetal2. The tracks lie on the cells' grid, 0.48 um in
+x and 0.42 um in y on Metal1 to Metal5, and 2.28 um on TopMetal1. The global
+router holds back part of each layer for the detailed router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Reduction
+     - Use after global routing (run route-01)
+   * - Metal2
+     - 0.65
+     - 57%
+   * - Metal3
+     - 0.5
+     - 54%
+   * - Metal4
+     - 0.15
+     - 21%
+   * - Metal5
+     - 0.15
+     - 21%
+   * - TopMetal1
+     - 0.15
+     - 11%
+
+Metal2 is held back most, because it carries the cells' pin escapes and the
+346 Metal2 pins of each store. Metal3 is held back by half, since the strips
+block Metal1 to Metal4 and the bands carry the broadcast, stop and BIST trees
+on it. With these reductions the global route of run route-01 had no
+overflow on any layer, with 3.0 m of wire.
+
+No signal may use Metal4 over an SRAM. The macros' supply pins run upright
+on Metal4 across the array, and in run route-01 the detailed router threaded
+wires between them over the south store and stalled at about 400 shorts and
+spacing faults. The routing stage therefore puts a Metal4 obstruction over
+every SRAM, and wires cross the strips on Metal5 and TopMetal1. Detailed
+routing still stalled with it (run route-02, about 470 markers after eight
+iterations), so the block has no clean route yet.
+
+Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes.
+The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before
+detailed routing, since the kit's decap cells break M1.b beside some cells.

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/mhd.synth.v"
+synth = "build/flow/orfs/results/ihp-sg13g2/mhd/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -27,7 +27,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis, before and after global placement"
+reason = "registers are replaced by scan registers before the power grid, and the eight chains, their port buffers and one lockup latch are stitched after global placement"
 
 # Resets
 [[crossing]]
@@ -77,6 +77,18 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "test_mode"
 driver = "sg13g2_buf_4"
+
+# Scan ports in functional use: scan_in held at 0, scan_out with the south edge's budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+load_ff = 20
 
 # Functional ports in scan shift: a quarter of the 40 ns period, as the scan ports
 [[timing.port]]

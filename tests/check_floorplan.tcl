@@ -4,7 +4,6 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr {[info exists ::env(MHD_BUILD)] ? $::env(MHD_BUILD) : "$root/build/flow"}]
 set placed [expr {[info exists ::env(MHD_CHECK_ODB)] ? $::env(MHD_CHECK_ODB) : "$build/3_place.odb"}]
 set synthesized $build/orfs/results/ihp-sg13g2/mhd/base/1_synth.odb
-set stitched [expr {[info exists ::env(MHD_SCAN_STITCHED)] ? $::env(MHD_SCAN_STITCHED) : 1}]
 set failures 0
 
 proc fail {message} {
@@ -256,50 +255,92 @@ if {$plain} {
 }
 
 # Scan chains
-set chains {}
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_in*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    set length 0
-    set net [$bterm getNet]
-    set visited {}
-    while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-      dict set visited [$net getName] 1
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[$iterm getInst] getMaster]
-        if {$pin eq "SCD"} {
-          incr length
-          set next [[[$iterm getInst] findITerm Q] getNet]
-        } elseif {[$iterm isInputSignal] && [llength [$master getMTerms]] <= 4 && ![$master isBlock]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
-            }
-          }
-        }
+# Each chain is traced from its scan_in port through buffers, scan data pins
+# and lockup latches, and must end on the scan_out port of the same index.
+proc chain_steps {net} {
+  set steps {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend steps [list port [$bterm getName]]
       }
-      set net $next
     }
-    if {$length} {
-      lappend chains [$bterm getName] $length
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend steps [list register $inst]
+      } elseif {[string match sg13g2_dl?rq_* $master] && $pin eq "D"} {
+        lappend steps [list latch $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
     }
   }
+  return $steps
 }
-if {![llength $chains]} {
-  if {$stitched} {
-    fail "scan chains are not stitched yet"
-  } else {
-    puts "NOTE: scan chains are not stitched yet, so chain count and balance are not checked"
+
+set chains {}
+set traced 0
+set chain_failures 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set length 0
+  set latches 0
+  set last ""
+  set end ""
+  while {$net ne "NULL" && $length + $latches <= [llength $registers]} {
+    set steps [chain_steps $net]
+    if {[llength $steps] != 1} {
+      set end "a fork or break after [expr {$last eq "" ? "the port" : [$last getName]}] ([llength $steps] next steps)"
+      break
+    }
+    lassign [lindex $steps 0] kind next
+    if {$kind eq "port"} {
+      set end $next
+      break
+    }
+    if {$kind eq "register"} {
+      incr length
+      set last $next
+    } else {
+      incr latches
+    }
+    set net [[$next findITerm Q] getNet]
   }
+  if {$length} {
+    dict set chains $index $length
+  }
+  if {$end ne "scan_out\[$index\]"} {
+    if {[incr chain_failures] <= 5} {
+      fail "chain scan_in\[$index\] ends at [expr {$end eq "" ? "an open net" : $end}], not at scan_out\[$index\]"
+    }
+  } elseif {$last ne "" && [string match */stage1* [$last getName]]} {
+    fail "chain scan_in\[$index\] ends on the synchronizer stage [$last getName]"
+    incr chain_failures
+  }
+  incr traced $length
+}
+if {![dict size $chains]} {
+  fail "scan chains are not stitched"
 } else {
   set lengths [dict values $chains]
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  if {[dict size $chains] != 8 || $longest - $shortest > 1 || [tcl::mathop::+ {*}$lengths] != [llength $registers]} {
-    fail "chains $chains do not cover [llength $registers] registers in 8 balanced chains"
-  } else {
-    pass "8 chains of $shortest to $longest registers"
+  if {[dict size $chains] != 8} {
+    fail "[dict size $chains] chains, not 8"
+  } elseif {$longest - $shortest > 1} {
+    fail "chain lengths $shortest to $longest differ by more than one"
+  } elseif {$traced != [llength $registers]} {
+    fail "chains hold $traced of [llength $registers] scan registers"
+  } elseif {!$chain_failures} {
+    pass "8 chains of $shortest to $longest registers, each from scan_in to scan_out, none ending on a synchronizer"
   }
 }
 

@@ -181,9 +181,11 @@ set_io_pin_constraint -region right:[expr {$core_y + $core_height / 3.0}]-[expr 
   -pin_names [get_ports {llr_*}]
 set_io_pin_constraint -region top:[expr {$core_x + 10.0}]-[expr {$store_x - 10.0}] \
   -pin_names [get_ports {apb_* pclk presetn}]
-set_io_pin_constraint -region bottom:[expr {$store_x}]-[expr {$store_x + $store_width}] \
+# Keep the BIST pins off the strip column: their port registers then sit in
+# the west column, and no BIST wire has to cross the south store to its pins
+set_io_pin_constraint -region bottom:[expr {$core_x + 110.0}]-[expr {$store_x - 10.0}] \
   -pin_names [get_ports {bist_*}]
-set_io_pin_constraint -region bottom:[expr {$core_x + 10.0}]-[expr {$store_x - 10.0}] \
+set_io_pin_constraint -region bottom:[expr {$core_x + 10.0}]-[expr {$core_x + 100.0}] \
   -pin_names [get_ports {scan_* test_mode clk rst_n}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 

@@ -1,8 +1,7 @@
 # Detailed placement and timing repair
 
 source [file join [file dirname [info script]] open.tcl]
-set input [expr {[info exists ::env(MHD_PLACE_INPUT)] ? $::env(MHD_PLACE_INPUT) : "3_1_global_place.odb"}]
-read_db $build/$input
+read_db $build/3_2_stitch.odb
 read_sdc $root/constraints/mhd_flow.sdc
 source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,103 @@
+# Routing and final database
+
+source [file join [file dirname [info script]] open.tcl]
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $root/constraints/mhd_flow.sdc
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+file mkdir $build/reports
+
+# Route signals up to TopMetal1 and clocks on Metal2 to Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+
+# Reserve part of each layer for the detailed router
+# Metal2 carries the cells' pin escapes and the SRAM pins, so it is held back
+# most. The strips block Metal1 to Metal4, and the bands between them need the
+# upper layers almost whole.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# Keep signals off Metal4 over the SRAMs
+# The macros' supply pins run upright on Metal4 across the array, and the
+# global router counted the gaps between them as tracks. The detailed router
+# then left shorts and spacing faults to them over the south store.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Global route
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Repair slew, capacitance and hold on the global routes
+# Setup is left alone here: the global-route estimate reads it about 0.5 ns
+# worse than extraction does.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+
+# Fill the rows before detailed routing
+# Plain fill only: the kit's decap cells break M1.b beside some cells.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+write_db $build/5_1_global_route.odb
+
+# Detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log \
+  -droute_end_iter 64 -verbose 1
+
+# Repair what antennas remain, routing again each round
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build/reports/antennas.rpt
+global_connect
+
+# Write the database and DEF before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final_pg.v
+
+# Extract
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# Report
+report_design_area
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && ![string match sg13g2_fill_* $master]} {
+    incr cells
+  }
+}
+puts "route: $cells standard cells without fill"
