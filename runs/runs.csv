@@ -8,3 +8,6 @@ cts-03,clock tree,0.51,0.00,0.03,13.45,not run,not run,1050339,40464
 route-01,detailed route (stopped at 414 markers),-0.45 (global route),-0.75 (global route),-0.18 (global route),not run,0,414,not kept,not kept
 route-01 iteration 5,detailed route to iteration 5 for sign-off trial,0.04,0.00,-0.09,12.99,0,266,not kept,not kept
 route-02,detailed route (stopped at 472 markers),-0.45 (global route),-0.75 (global route),-0.18 (global route),not run,0,472,not kept,not kept
+cts-04,clock tree,0.00,0.00,0.07,13.22,not run,not run,not kept,not kept
+route-03,detailed route (0 markers),-0.51,-0.94,0.03,13.73 (hold -0.05 pclk),0,0,not kept,41593
+signoff-01,sign-off (whole run on route-03),-0.79,-2.40,0.013 (func) / -0.032 (shift),13.38,0,0,730800,41593
