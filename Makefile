@@ -35,7 +35,8 @@ STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tc
 PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/image.tcl constraints/mhd_shift.sdc)
 CTS_KEY := $(call content_key,$(PLACE_KEY),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY),$(SESSION) flow/scripts/route.tcl)
-GDS_KEY := $(call content_key,$(ROUTE_KEY),)
+ECO_KEY := $(call content_key,$(ROUTE_KEY),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
+GDS_KEY := $(call content_key,$(ECO_KEY),)
 VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl)
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -50,7 +51,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 stage = mkdir -p $(LOGS) && rm -f $(STAMPS)/$(1).* && \
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
-.PHONY: synth floorplan global_place stitch place cts route gds views signoff early check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan global_place stitch place cts route eco gds views signoff early check-floorplan ci-flow clean-flow
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/pdn.$(PDN_KEY)
@@ -59,6 +60,7 @@ stitch: $(STAMPS)/stitch.$(STITCH_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
+eco: $(STAMPS)/eco.$(ECO_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 views: $(STAMPS)/views.$(VIEWS_KEY)
 
@@ -116,20 +118,27 @@ $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	convert $(BUILD)/6_final_full.png -colors 16 PNG8:$(BUILD)/6_final.png
 	touch $@
 
-# GDS, the SRAM layouts merged
+# Setup ECO on the routed database, then both modes on its extraction
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	$(call stage,eco)
+	MHD_MODE=func $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
+	MHD_MODE=shift $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+	touch $@
+
+# GDS of the ECO database, the SRAM layouts merged
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	rm -f $(STAMPS)/gds.* $(BUILD)/6_final.gds
+$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
+	rm -f $(STAMPS)/gds.* $(BUILD)/7_eco.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=mhd -rd in_def=$(BUILD)/6_final.def \
+	klayout -zz -rd design_name=mhd -rd in_def=$(BUILD)/7_eco.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
-		-rd seal_file="" -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd seal_file="" -rd out_file=$(BUILD)/7_eco.gds -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 	touch $@
 
@@ -141,7 +150,7 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 	for view in slow fast common; do \
 		MHD_VIEW=$$view MHD_VIEWS=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_$$view.log; \
 	done
-	cp $(BUILD)/6_final.gds $(VIEWS)/mhd.gds
+	cp $(BUILD)/7_eco.gds $(VIEWS)/mhd.gds
 	touch $@
 
 # Sign-off from a clean checkout

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/mhd/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_eco.odb"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"

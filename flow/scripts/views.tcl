@@ -18,7 +18,7 @@ read_liberty $platform_dir/lib/$stdcell_view.lib
 foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_liberty $sram_dir/lib/${sram}_$sram_view.lib
 }
-read_db $build/6_final.odb
+read_db $build/7_eco.odb
 
 # Corner-free views, from a session of the slow corner
 if {$::env(MHD_VIEW) eq "common"} {
