@@ -25,7 +25,10 @@ and routing runs are named where they have been made.
      - One stop register at the east port drives every enable through
        buffers only (specification, Stop).
      - bench runs ``stop`` and ``short`` (at most two records after the stop
-       rises, stream exact); stop-tree timing in the clock-tree run.
+       rises, stream exact); the stop tree from the port register to the
+       farthest clock-gate enable has +0.61 ns of slack at slow after the
+       clock tree (cts-04) and misses by 0.03 ns after routing (route-03, bin
+       2's gate enable, listed as a sign-off miss).
    * - R2
      - LLR sums compared modulo 256: at penalty 15 on a clean burst a sum of
        163 reads as -93 and the strongest LLRs change sign.
@@ -89,8 +92,11 @@ and routing runs are named where they have been made.
      - minor
      - Each SRAM clock pin at its clock gate's output, about 1.0 ns ahead of
        its branch's registers; functional ``A_BM`` tied high.
-     - the clock-tree run: hold slack on the SRAM pins and the count of hold
-       buffers (not run yet).
+     - the clock-tree runs: the metric stores' clock pins lead their
+       branches by 0.7 to 0.8 ns and the sample buffers' by none, so 371 of
+       the 1,453 hold buffers of cts-03 feed SRAM inputs, mostly BIST and
+       address pins. The fix holds only in part; hold at the SRAM pins is met
+       with those buffers.
    * - R10
      - BIST entry and exit broke the macros' rule on accesses around a change
        of ``A_BIST_EN``.

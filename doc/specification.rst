@@ -564,6 +564,31 @@ the mutant runs leave out.
      - It only opens the buffer's clock gate; the capture register reloads
        the SRAM output, which changes only on a read that is captured anyway.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, and the outline with
+it. Later RTL changes need a reason from a report, a review or a failing
+test. The frozen outline is the one that 56% starting utilization gives for
+the frozen netlist with three bins (run place-03 and later):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells of the synthesized netlist, ABC buffers removed
+     - 540,428 um2
+   * - five macros
+     - 335,796 um2
+   * - core, 3:2
+     - 1533.12 x 1020.60 um (1,564,702 um2)
+   * - die
+     - 1556.16 x 1035.72 um (1,611,746 um2)
+
+The floorplan script uses these figures from the freeze on, and reports the
+starting utilization that the netlist gives in them.
+
 Floorplan and budgets
 ---------------------
 

@@ -95,6 +95,14 @@ set utilization 0.56
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / 1.5)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+
+# Hold the outline that the RTL freeze fixed for three bins
+# A later netlist then shows up as a change of starting utilization, not of
+# the outline.
+if {$bins == 3} {
+  set core_width 1533.12
+  set core_height 1020.60
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
