@@ -35,8 +35,11 @@ set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
 # South, scan chains
-set_input_delay {*}$clk_arrival -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[*]}]
+# Chain 0 starts on the APB registers, so its input counts from pclk
+set_input_delay {*}$pclk_arrival -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$clk_arrival -max 10.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$clk_arrival -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports {scan_out[*]}]
 
@@ -69,3 +72,10 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 # The tester holds presetn inactive through shift, so its assertion has no
 # hold requirement
 set_false_path -hold -from [get_ports presetn]
+
+# Clock-domain crossings
+# Every path from clk to pclk ends on a functional D input, which scan_en
+# deselects in shift. No chain passes from clk to pclk (chain 0 passes from
+# pclk to clk through its lockup latch), so these paths have no hold
+# requirement in this mode.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

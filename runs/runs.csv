@@ -12,3 +12,4 @@ cts-04,clock tree,0.00,0.00,0.07,13.22,not run,not run,not kept,not kept
 route-03,detailed route (0 markers),-0.51,-0.94,0.03,13.73 (hold -0.05 pclk),0,0,not kept,41593
 signoff-01,sign-off (whole run on route-03),-0.79,-2.40,0.013 (func) / -0.032 (shift),13.38,0,0,730800,41593
 eco-01,ECO on the routed database (0 markers),-0.03,-0.03,0.024,13.73 (hold -0.04 pclk),not run,0,not kept,41593
+signoff-02,sign-off (whole run on eco-01),-0.52,-0.61,0.010,13.38,0,0,730782,41593

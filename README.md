@@ -8,7 +8,7 @@ turns the bins' results into one 6-bit LLR a symbol, sent in reverse symbol
 order. The block is built with three bins (`NUM_BINS = 3`) and five SRAM
 macros: two 256x16 sample buffers and one 256x64 forward-metric store a bin.
 
-![Placed mhd, three bins](runs/mhd_place.png)
+![Routed mhd, three bins](runs/mhd_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -18,31 +18,52 @@ recorded in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing, GDS and the whole sign-off run are open. The figures
-below come from commit a094161 and the runs named beside them.
+The design is **not signed off**. It is routed with no router marker, and the
+whole sign-off run on the ECO database (signoff-02) passes 26 checks, DRC,
+LVS, antennas, equivalence, gate-level simulation, crossings and the static
+drop among them. It misses setup in mode func at the slow corner by 0.52 ns
+on the stop tree into one bin's clock-gate enable, slew and capacitance on
+BIST broadcast nets, and clock slew at the typical corner on two pins. Each
+miss stands in `signoff/pending` with its figure and cause. The RTL and the
+outline are frozen. The figures below come from the build of commit 5d41c47
+(runs route-03, eco-01 and signoff-02, whose figures are in
+`runs/signoff.csv`), with the shift constraints of the following commits,
+checked by a timing-only rerun.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 220 ps setup uncertainty | 7.2727 ns, slack >= 0 | +0.90 ns worst setup slack, ideal clocks | place-03 |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | -0.76 ns before the clock tree, not repaired | place-03 |
-| scan shift, 25 MHz | slack >= 0 | +15.98 ns | place-03 |
+| core clock setup, slow corner, 5% OCV, 220 ps uncertainty | 7.2727 ns, slack >= 0 | **-0.52 ns** on 3 endpoints, the stop tree (typical +2.33, fast +2.76) | signoff-02 |
+| hold, slow and fast, 50 ps uncertainty | slack >= 0 | +0.084 slow, +0.010 fast, both modes | signoff-02 |
+| APB clock, 50 MHz, 0.6 ns uncertainty | slack >= 0 | met | signoff-02 |
+| scan shift, 25 MHz, setup | slack >= 0 | +13.38 ns | signoff-02 |
 | throughput, 256-symbol bursts | at most 540 cycles | 512 cycles | bench run workload |
-| placed size | about 32,500 cells | 37,860 cells (nearest of 3 to 6 bins) | place-03, synth-bins |
-| outline | 3:2 from 56% starting utilization | core 1533.12 x 1020.60 um, 56.00% | place-03 |
-| bench, coverage, mutants | pass, 90% lines and branches, 26/30 and 14/20 | pass | CI |
-| scan chains | eight balanced chains | replaced, not stitched | place-03 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas, routing | clean | not run | |
+| placed size | about 32,500 cells | 41,593 cells (three bins, the nearest of 3 to 6) | signoff-02, synth-bins |
+| outline | 3:2 from 56% starting utilization | die 1556.16 x 1035.72 um, core 1533.12 x 1020.60 um, 56.00% | place-03, frozen |
+| static IR drop, per rail | 3% | 0.17% (2.1 mV) at 89.5 mW | signoff-02 |
+| layers | Metal1 to TopMetal1 | no wire on TopMetal2 | signoff-02 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-02 |
+| slew, capacitance, fanout | Liberty's limits | **17 BIST nets over 300 fF**, 17 pins over slew | signoff-02 |
+| clock slew at typical | 150 ps | **335 ps** on 2 pins | signoff-02 |
+| scan | eight balanced chains | 8 chains of 695; shift simulation passes on the routed netlist | route-03 |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 99.7% branches, 29/30 and 18/20 | signoff-02 |
+| four-state check of control outputs after reset | no X | pass | CI |
 
-Closed: the specification, interface and review table, the bit-exact model
-and its vectors, the full RTL and the self-checking bench, constraints for
-modes func and shift, and the flow through placement with the floorplan and
-power grid.
+Closed: the specification, interface, integration notes and review table;
+the bit-exact model and its vectors; the full RTL and the self-checking
+bench; constraints for modes func and shift; the flow from synthesis through
+scan stitching, clock tree, routing and a setup ECO to GDS and hand-off views
+(GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC); `make signoff`; the
+scan-shift and four-state simulations; RTL freeze.
 
-Open: scan stitching, the clock tree, routing, the GDS and hand-off views,
-the whole sign-off run, IR drop, the project's scan-shift and four-state
-simulations, and RTL freeze.
+Open: the three sign-off misses above. The stop tree's budget in the plan
+left out that a clock gate's enable is timed against the gate's own early
+clock; the BIST broadcast nets need repair on extracted parasitics; one clock
+leaf in bin 1 is too long. The hand-off views under `build/views` were last
+written from the route-03 database, before the ECO.
+
+Flat timing across a hierarchy does not apply: the block is flat. The
+specification sets no port-register skew or insertion delay beyond the
+sign-off command's own clock checks.
 
 ## Tools
 
@@ -60,6 +81,8 @@ make test
 
 runs the model's tests, the bench with coverage and mutants under
 `signoff`, the flow through placement with its constraint checks, the
-floorplan check, and `signoff run --early` on the placed database. CI runs
-the same command. `make place` builds the placed database alone, and
-`NUM_BINS=N` builds another bin count beside it.
+floorplan and scan-chain check, `signoff run --early` on the placed database,
+the four-state simulation and the scan shift through the placed chains. CI
+runs the same command. `make signoff` builds everything to GDS and views and
+runs the whole sign-off and the project's own simulations; it takes about
+two hours. `NUM_BINS=N` builds another bin count beside the frozen one.
