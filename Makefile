@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Pin the thread count, at most 8
-THREADS := 4
+THREADS := 8
 NUM_BINS ?= 3
 
 ifeq ($(NUM_BINS),3)
@@ -21,7 +21,7 @@ LOGS := $(BUILD)/logs
 
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
-SESSION := flow/scripts/open.tcl constraints/mhd_func.sdc constraints/mhd_flow.sdc
+SESSION := flow/scripts/open.tcl constraints/mhd_func.sdc constraints/mhd_flow.sdc constraints/mhd_flow_targets.sdc
 
 # Hash the names and contents of a list of files, and a key before them
 content_key = $(shell (echo "$(1)"; for f in $(2); do echo "$$f"; cat "$$f"; done) | sha256sum | cut -c1-16)
@@ -32,7 +32,7 @@ SCAN_KEY := $(call content_key,$(FLOORPLAN_KEY),$(SESSION) flow/scripts/scan.tcl
 PDN_KEY := $(call content_key,$(SCAN_KEY),$(SESSION) flow/scripts/pdn.tcl)
 GLOBAL_KEY := $(call content_key,$(PDN_KEY),$(SESSION) flow/scripts/global_place.tcl)
 STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tcl)
-PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/image.tcl constraints/mhd_shift.sdc)
+PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/clock_leaves.tcl constraints/mhd_shift.sdc)
 CTS_KEY := $(call content_key,$(PLACE_KEY),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY),$(SESSION) flow/scripts/route.tcl)
 ECO_KEY := $(call content_key,$(ROUTE_KEY),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
@@ -98,8 +98,6 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/stitch.$(STITCH_KEY)
 	$(call stage,place)
 	MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_func.log
 	MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_shift.log
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOGS)/image.log
-	convert $(BUILD)/3_place_full.png -colors 16 PNG8:$(BUILD)/3_place.png
 	touch $@
 
 # Clock tree
@@ -114,9 +112,17 @@ $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	$(call stage,route)
 	MHD_STAGE=6_final MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_final_func.log
 	MHD_STAGE=6_final MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_final_shift.log
-	MHD_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOGS)/image_final.log
-	convert $(BUILD)/6_final_full.png -colors 16 PNG8:$(BUILD)/6_final.png
 	touch $@
+
+# Layout pictures: placement by unit, clock tree, routed layout
+.PHONY: images
+images: route
+	for stage in 3_place 4_cts 6_final; do \
+		MHD_STAGE=$$stage QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOGS)/image_$$stage.log; \
+		for picture in $(BUILD)/$${stage}_*.png; do \
+			convert $$picture -colors 16 PNG8:$$picture; \
+		done; \
+	done
 
 # Setup ECO on the routed database, then both modes on its extraction
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)

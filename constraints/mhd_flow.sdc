@@ -1,6 +1,7 @@
 # Limoges-MHD flow constraints
 
 source [file join [file dirname [info script]] mhd_func.sdc]
+source [file join [file dirname [info script]] mhd_flow_targets.sdc]
 
 # Free the scan controls, so that repair also sees the shift and reset-bypass
 # paths at the functional periods

@@ -856,10 +856,69 @@ No signal may use Metal4 over an SRAM. The macros' supply pins run upright
 on Metal4 across the array, and in run route-01 the detailed router threaded
 wires between them over the south store and stalled at about 400 shorts and
 spacing faults. The routing stage therefore puts a Metal4 obstruction over
-every SRAM, and wires cross the strips on Metal5 and TopMetal1. Detailed
-routing still stalled with it (run route-02, about 470 markers after eight
-iterations), so the block has no clean route yet.
+every SRAM, and wires cross the strips on Metal5 and TopMetal1. With the
+BIST pins under the west column, detailed routing converged to no marker
+(run route-03).
+
+The routing stage lays the TopMetal1 tracks 3.28 um apart, the layer's
+minimum width plus its minimum spacing. At the floorplan's 2.28 um pitch two
+wires on neighbouring tracks stand 0.64 um apart, and in run route-04 the
+wires that cross the south store on TopMetal1 left about 100 spacing faults
+that the detailed router was still clearing after 40 iterations.
 
 Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes.
 The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before
 detailed routing, since the kit's decap cells break M1.b beside some cells.
+
+Flow targets and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout with the kit's extraction rules, which
+are nominal, and reads every capacitance scaled by 1.12 at the slow corner
+and by 0.88 at the fast corner (the unit line of the parasitics that each
+sign-off run writes). The flow does the same. Its placement and global-route
+estimates scale the platform's per-layer capacitances by the same factors,
+and its extraction writes one SPEF for each corner with the factor in the
+unit line. Until this change the flow read the nominal extraction at both
+corners, so that its last timing read the stop path 0.49 ns better than
+sign-off did on the same database (eco-01 against signoff-02). The ECO
+stage times the functional constraints that sign-off reads, not the flow's
+constraints with the scan controls released.
+
+Repair holds nets to targets tighter than Liberty's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Liberty
+     - Flow
+     - Reason
+   * - data slew, every corner
+     - 2.5 ns
+     - 1.0 ns
+     - a 2.0 ns slew on a clock-gate enable cost about 1 ns of its path
+       (signoff-02), and nets near the Liberty limit at placement pass it
+       once routed
+   * - capacitance, at placement and after the clock tree
+     - 0.3 pF on a drive-1 cell
+     - 30% in hand
+     - BIST broadcast nets buffered with 20% in hand on placement estimates
+       came out at up to 432 fF once routed (signoff-02)
+   * - capacitance, on the global routes
+     - as above
+     - 20% in hand
+     - the global routes show the detours round the stores
+   * - capacitance and slew, on the extraction (ECO stage)
+     - as above
+     - 10% in hand, 1.0 ns
+     - the last repair before sign-off
+   * - clock slew at every register clock pin, slow corner
+     - 2.5 ns
+     - 0.22 ns
+     - sign-off holds clock pins to 150 ps at the typical corner, and a
+       clock slew at slow is about 1.5 times its typical value
+
+A clock leaf over its target gets a stronger driver, or a buffer of its own
+at the centroid of the pins over the target, after the tree is built and
+again on the global routes.

@@ -67,7 +67,7 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# south: memory BIST access to all six SRAMs
+# south: memory BIST access to every SRAM
 [[timing.port]]
 name = "bist_*"
 modes = ["func"]
@@ -95,3 +95,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_cycles"
 max = 540
+
+# frozen outline: the 3:2 die that 56% starting utilization gave at RTL freeze, 1556.16 x 1035.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 1611745
+max = 1611747

@@ -24,7 +24,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   }]
 }
 read_sdc $root/constraints/mhd_$mode.sdc
-source $platform_dir/setRC.tcl
+mhd_set_rc
 estimate_parasitics -placement
 
 # Count unconstrained endpoints

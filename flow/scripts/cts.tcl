@@ -1,9 +1,10 @@
 # Clock tree and timing repair
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 read_db $build/3_place.odb
 read_sdc $root/constraints/mhd_flow.sdc
-source $platform_dir/setRC.tcl
+mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
@@ -105,9 +106,19 @@ puts "cts: $splits buffers split clock nets over a fanout of 8"
 detailed_placement
 estimate_parasitics -placement
 
+# Mend long leaves
+# Sign-off holds every register clock pin to 150 ps at typical; the flow holds
+# them to 0.22 ns at slow (the flow targets).
+puts "cts: worst clock-pin slew at slow before leaf repair [mhd_worst_clock_slew]"
+set leaves [mhd_fix_clock_leaves 0.22 clkleaf]
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_clock_slew]"
+
 # Repair slew and capacitance with margin
-# Long BIST and broadcast nets came out over their limits once extracted.
-repair_design -slew_margin 20 -cap_margin 20
+# Long BIST and broadcast nets came out over their limits once extracted, so
+# capacitance keeps 30% in hand and slew 20% under the flow's 1.0 ns target.
+repair_design -slew_margin 20 -cap_margin 30
 detailed_placement
 estimate_parasitics -placement
 
@@ -121,7 +132,12 @@ proc count_hold_buffers {} {
   }
   return $count
 }
+# The clock gates' enables are timed against the gates' early clocks
+report_checks -path_delay max -scenes slow -through [get_pins g_bin*.u_bin/u_clock_gate/u_gate/GATE] \
+  -fields {fanout capacitance slew}
 repair_timing -setup -skip_last_gasp -setup_margin 0.05
+report_checks -path_delay max -scenes slow -through [get_pins g_bin*.u_bin/u_clock_gate/u_gate/GATE] \
+  -fields {fanout capacitance slew}
 repair_timing -hold -hold_margin 0.15
 puts "cts: [count_hold_buffers] hold buffers"
 
@@ -139,5 +155,6 @@ report_clock_skew -hold
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+puts "cts: worst clock-pin slew at slow [mhd_worst_clock_slew]"
 
 write_db $build/4_cts.odb

@@ -1,14 +1,14 @@
 # Setup ECO on the routed database
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # Report one mode of the finished ECO in a session of its own
 if {[info exists ::env(MHD_MODE)]} {
   set mode $::env(MHD_MODE)
   read_db $build/7_eco.odb
-  source $platform_dir/setRC.tcl
-  read_spef -corner slow $build/7_eco.spef
-  read_spef -corner fast $build/7_eco.spef
+  mhd_set_rc
+  mhd_read_spef 7_eco
   set ::clock_tree_built 1
   read_sdc $root/constraints/mhd_$mode.sdc
   foreach corner {slow fast} {
@@ -23,6 +23,8 @@ if {[info exists ::env(MHD_MODE)]} {
     }
     puts [format "eco: mode %s, corner %s, worst setup %.3f ns, worst hold %.3f ns" $mode $corner $setup $hold]
   }
+  puts "eco: mode $mode, worst clock-pin slew at slow [mhd_worst_clock_slew]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 \
     -format end > $build/reports/7_eco_${mode}_setup_ends.rpt
   foreach corner {slow fast} {
@@ -32,7 +34,7 @@ if {[info exists ::env(MHD_MODE)]} {
 }
 
 read_db $build/6_final.odb
-source $platform_dir/setRC.tcl
+mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -42,11 +44,14 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 file mkdir $build/reports
 
-# Read the extracted parasitics, then the flow constraints
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+# Read the extracted parasitics, then the functional constraints that sign-off
+# reads, and the flow's electrical targets
+# Setup misses are in the functional mode; the shift mode is reported in a
+# session of its own after the ECO.
+mhd_read_spef 6_final
 set ::clock_tree_built 1
-read_sdc $root/constraints/mhd_flow.sdc
+read_sdc $root/constraints/mhd_func.sdc
+source $root/constraints/mhd_flow_targets.sdc
 
 # Report the misses
 puts "eco: before repair"
@@ -58,6 +63,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay max -scenes slow -path_group clk -fields {fanout capacitance slew} \
   > $build/reports/7_eco_before_setup.rpt
 report_checks -path_delay max -scenes slow -path_group clk -format full
+puts "eco: worst clock-pin slew at slow [mhd_worst_clock_slew]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Record cells and connections before the edits
 set block [ord::get_db_block]
@@ -87,6 +94,14 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Repair slew and capacitance on the extracted parasitics
+# Nets that the global routes underestimated (long BIST broadcasts around the
+# SRAMs) are buffered here against Liberty's capacitance with 10% in hand and
+# the flow's 1.0 ns slew target.
+repair_design -slew_margin 0 -cap_margin 10
+puts "eco: after electrical repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Shorten the hold delay cells on the failing paths
 # repair_timing stops here on the first resized driver (RSZ-0074), since it
 # times changed nets from global routes that miss some of their pins. Each
@@ -104,7 +119,42 @@ proc worst_hold_through {pin} {
   }
   return $worst
 }
-foreach round {1 2 3} {
+# Stronger masters of the same function, smallest first
+# Registers, latches, clock gates, delay cells and the clock tree's buffers
+# are left as they are.
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [$master getName] -> family drive]} {
+      dict lappend families $family $drive
+    }
+  }
+}
+proc larger_masters {inst} {
+  if {[regexp {^(clkbuf|clkload|clksplit|clkleaf|grtleaf|pclk_delay)} [$inst getName]]} {
+    return {}
+  }
+  if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> family drive]
+      || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp|dlygate|antenna|fill|decap|tie)} $family]} {
+    return {}
+  }
+  set larger {}
+  foreach size [lsort -integer -unique [dict get $::families $family]] {
+    if {$size > $drive} {
+      lappend larger ${family}_$size
+    }
+  }
+  return $larger
+}
+proc endpoint_setup {end} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -scenes slow -to $end] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+foreach round {1 2 3 4 5} {
   # Collect the cells first, since a swap frees the paths found before it
   set candidates {}
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0]
@@ -119,9 +169,9 @@ foreach round {1 2 3} {
       if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} {
         continue
       }
-      if {[dict exists $shorter [[$inst getMaster] getName]]} {
+      if {[dict exists $shorter [[$inst getMaster] getName]] || [llength [larger_masters $inst]]} {
         dict set tried [$inst getName] 1
-        lappend candidates $inst [get_full_name $pin]
+        lappend candidates $inst $pin [get_property $path endpoint]
       }
     }
   }
@@ -129,17 +179,36 @@ foreach round {1 2 3} {
     break
   }
 
-  foreach {inst pin_name} $candidates {
-    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  foreach {inst pin end} $candidates {
+    set end_name [get_full_name $end]
     set master [[$inst getMaster] getName]
-    foreach candidate [dict get $shorter $master] {
-      $inst swapMaster [[ord::get_db] findMaster $candidate]
-      set hold [worst_hold_through $pin]
-      if {$hold >= $hold_margin} {
-        puts [format "eco: %s %s to %s, hold through it %.3f ns" [$inst getName] $master $candidate $hold]
-        break
+    if {[dict exists $shorter $master]} {
+      # A shorter delay cell, kept if hold through it stays above the margin
+      foreach candidate [dict get $shorter $master] {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set hold [worst_hold_through $pin]
+        if {$hold >= $hold_margin} {
+          puts [format "eco: %s %s to %s, hold through it %.3f ns" [$inst getName] $master $candidate $hold]
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
       }
-      $inst swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      # A stronger driver, kept if its endpoint gains, the design's worst
+      # setup slack does not fall, and hold through it stays above the margin
+      set before [endpoint_setup $end]
+      set worst_before [sta::worst_slack_cmd max]
+      foreach candidate [larger_masters $inst] {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set after [endpoint_setup $end]
+        if {$after > $before + 0.002 && [sta::worst_slack_cmd max] >= min($worst_before, $after) - 1e-12
+            && [worst_hold_through $pin] >= $hold_margin} {
+          puts [format "eco: %s %s to %s, endpoint %s %.3f to %.3f ns" [$inst getName] $master $candidate \
+            $end_name $before $after]
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
     }
   }
 }
@@ -149,37 +218,113 @@ report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 
 # Find new and resized cells
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    dict set changed $name 1
-    puts "eco: added $name ([[$inst getMaster] getName])"
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-    puts "eco: resized $name ([lindex [dict get $cells_before $name] 0] to [[$inst getMaster] getName])"
+proc changed_cells {report} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+      dict set changed $name 1
+      if {$report} {
+        puts "eco: added $name ([[$inst getMaster] getName])"
+      }
+    } elseif {[lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+      if {$report} {
+        puts "eco: resized $name ([lindex [dict get $::cells_before $name] 0] to [[$inst getMaster] getName])"
+      }
+    }
   }
-}
-foreach name [dict keys $cells_before] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts "eco: removed $name ([lindex [dict get $cells_before $name] 0])"
-  }
+  return $changed
 }
 
 # Legalize only the changed cells
 # Every other cell is locked for detailed_placement and given back its own
 # status after, so the routed neighbours stay where they are.
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    dict set statuses [$inst getName] PLACED
-    $inst setPlacementStatus LOCKED
+proc legalize_changed {changed} {
+  set block [ord::get_db_block]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
   }
 }
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
+
+# Legalize the resized cells, which also readies the placer for new cells
+legalize_changed [changed_cells 0]
+
+# Mend hold misses at the fast corner with a cell before the endpoint
+# A buffer goes in first and becomes a longer delay cell until hold has the
+# margin, as long as setup at the endpoint keeps its own. The kit's scan
+# registers keep their D-pin checks in mode shift, so these paths are the
+# same in both modes.
+set hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_target 0.03
+# Keep the pins rather than names, since bus pins of the macros have
+# brackets that a name pattern can't tell from escaped ones
+set endpoints [dict create]
+foreach corner {slow fast} {
+  set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[string first / $name] > 0} {
+      dict set endpoints $name $pin
+    }
+  }
 }
+puts "eco: [dict size $endpoints] endpoints under $hold_target ns of hold"
+proc endpoint_slack {pin delay} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -to $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set inserted 0
+dict for {name pin} $endpoints {
+  set before [endpoint_slack $pin min]
+  set buffer eco_hold_$inserted
+  insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -buffer_name $buffer -net_name ${buffer}_net
+  set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  set buffer [$inst getName]
+  foreach cell $hold_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set hold [endpoint_slack $pin min]
+    set setup [endpoint_slack $pin max]
+    if {$hold >= $hold_target || $setup < 0.05} {
+      break
+    }
+  }
+  if {$setup < 0.0} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $hold_cells 0]]
+    set hold [endpoint_slack $pin min]
+    set setup [endpoint_slack $pin max]
+  }
+  puts [format "eco: %s %s before %s, hold %.3f to %.3f ns, setup %.3f ns" $buffer [[$inst getMaster] getName] \
+    $name $before $hold $setup]
+  incr inserted
+}
+report_checks -path_delay min -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+report_worst_slack -max
+
+# Legalize every changed cell
+set changed [changed_cells 1]
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "eco: removed $name ([lindex [dict get $cells_before $name] 0])"
+  }
+}
+legalize_changed $changed
 check_placement
 
 # Destroy the wires of nets whose pins changed or moved
@@ -233,9 +378,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/7_eco.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/7_eco_pg.v
 
 # Extract
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/7_eco.spef
+mhd_extract 7_eco
 
 # Count the router's markers
 set markers 0

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] open.tcl]
 read_db $::env(MHD_SYNTH_ODB)
 read_sdc $root/constraints/mhd_flow.sdc
-source $platform_dir/setRC.tcl
+mhd_set_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] open.tcl]
 read_db $build/2_3_pdn.odb
 read_sdc $root/constraints/mhd_flow.sdc
-source $platform_dir/setRC.tcl
+mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Buffer the ports

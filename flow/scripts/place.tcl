@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] open.tcl]
 read_db $build/3_2_stitch.odb
 read_sdc $root/constraints/mhd_flow.sdc
-source $platform_dir/setRC.tcl
+mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 30
 
 # Legalize
 detailed_placement

@@ -1,20 +1,20 @@
 # Stage timing by mode
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 set mode $::env(MHD_MODE)
 set stage [expr {[info exists ::env(MHD_STAGE)] ? $::env(MHD_STAGE) : "3_place"}]
 read_db $build/$stage.odb
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
-source $platform_dir/setRC.tcl
+mhd_set_rc
 
 # Parasitics from the placement, or extracted once routed
 # The set_load of the SDC is timed wrongly until the SPEF is read, so the SDC
 # follows the parasitics.
 if {$stage eq "6_final"} {
-  read_spef -corner slow $build/6_final.spef
-  read_spef -corner fast $build/6_final.spef
+  mhd_read_spef 6_final
 } else {
   estimate_parasitics -placement
 }
@@ -32,6 +32,7 @@ report_worst_slack -min
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
+puts "report: worst clock-pin slew at slow [mhd_worst_clock_slew]"
 
 # Measure each clock's arrival at its registers
 foreach clock {clk pclk} {

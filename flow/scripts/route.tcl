@@ -1,15 +1,25 @@
 # Routing and final database
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $root/constraints/mhd_flow.sdc
-source $platform_dir/setRC.tcl
+mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
 
 # Route signals up to TopMetal1 and clocks on Metal2 to Metal5
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+
+# Space the TopMetal1 tracks at the layer's width plus spacing
+# At the floorplan's 2.28 um pitch two wires on neighbouring tracks are only
+# 0.64 um apart, against a minimum of 1.64 um. Wires that cross the south
+# store on TopMetal1 then left about 100 spacing faults that the detailed
+# router took dozens of iterations to clear.
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $top_metal]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # Reserve part of each layer for the detailed router
 # Metal2 carries the cells' pin escapes and the SRAM pins, so it is held back
@@ -45,7 +55,11 @@ report_worst_slack -min
 # Setup is left alone here: the global-route estimate reads it about 0.5 ns
 # worse than extraction does.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+puts "route: worst clock-pin slew at slow on the global routes [mhd_worst_clock_slew]"
+detailed_placement
+set leaves [mhd_fix_clock_leaves 0.22 grtleaf]
+puts "route: $leaves clock leaves mended"
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -87,9 +101,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final_pg.v
 
 # Extract
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+mhd_extract 6_final
 
 # Report
 report_design_area
