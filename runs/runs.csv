@@ -1,15 +1,15 @@
-run,stage reached,mode func WNS slow (ns),TNS slow (ns),hold fast (ns),mode shift WNS slow (ns),overflow estimate,DRC count,area (um2),cells
-place-01,placement,0.97,0.00,-0.32,16.21,not kept,not run,1309521,55187
-place-02,placement,0.96,0.00,-0.32,16.06,1.018,not run,1304736,55293
-place-03,placement,0.90,0.00,-0.76,15.98,0.194 (global placement),not run,980790,37860
-cts-01,clock tree,0.04,0.00,-0.85,12.63,not run,not run,1059290,40696
-cts-02,clock tree,0.51,0.00,-0.04,13.45,not run,not run,1050268,not kept
-cts-03,clock tree,0.51,0.00,0.03,13.45,not run,not run,1050339,40464
-route-01,detailed route (stopped at 414 markers),-0.45 (global route),-0.75 (global route),-0.18 (global route),not run,0,414,not kept,not kept
-route-01 iteration 5,detailed route to iteration 5 for sign-off trial,0.04,0.00,-0.09,12.99,0,266,not kept,not kept
-route-02,detailed route (stopped at 472 markers),-0.45 (global route),-0.75 (global route),-0.18 (global route),not run,0,472,not kept,not kept
-cts-04,clock tree,0.00,0.00,0.07,13.22,not run,not run,not kept,not kept
-route-03,detailed route (0 markers),-0.51,-0.94,0.03,13.73 (hold -0.05 pclk),0,0,not kept,41593
-signoff-01,sign-off (whole run on route-03),-0.79,-2.40,0.013 (func) / -0.032 (shift),13.38,0,0,730800,41593
-eco-01,ECO on the routed database (0 markers),-0.03,-0.03,0.024,13.73 (hold -0.04 pclk),not run,0,not kept,41593
-signoff-02,sign-off (whole run on eco-01),-0.52,-0.61,0.010,13.38,0,0,730782,41593
+run,stage reached,mode func WNS slow (ns),TNS slow (ns),hold fast (ns),mode shift WNS slow (ns),overflow estimate,DRC count,standard-cell area (um2),total area with macros (um2),cells
+place-01,placement,0.97,0.00,-0.32,16.21,not kept,not run,880545,1309521,55187
+place-02,placement,0.96,0.00,-0.32,16.06,1.018,not run,875760,1304736,55293
+place-03,placement,0.90,0.00,-0.76,15.98,0.194 (global placement),not run,644994,980790,37860
+cts-01,clock tree,0.04,0.00,-0.85,12.63,not run,not run,723494,1059290,40696
+cts-02,clock tree,0.51,0.00,-0.04,13.45,not run,not run,714472,1050268,not kept
+cts-03,clock tree,0.51,0.00,0.03,13.45,not run,not run,714543,1050339,40464
+route-01,detailed route (stopped at 414 markers),-0.45 (global route),-0.75 (global route),-0.18 (global route),not run,0,414,not kept,not kept,not kept
+route-01 iteration 5,detailed route to iteration 5 for sign-off trial,0.04,0.00,-0.09,12.99,0,266,not kept,not kept,not kept
+route-02,detailed route (stopped at 472 markers),-0.45 (global route),-0.75 (global route),-0.18 (global route),not run,0,472,not kept,not kept,not kept
+cts-04,clock tree,0.00,0.00,0.07,13.22,not run,not run,not kept,not kept,not kept
+route-03,detailed route (0 markers),-0.51,-0.94,0.03,13.73 (hold -0.05 pclk),0,0,not kept,not kept,41593
+signoff-01,sign-off (whole run on route-03),-0.79,-2.40,0.013 (func) / -0.032 (shift),13.38,0,0,730800,1066596,41593
+eco-01,ECO on the routed database (0 markers),-0.03,-0.03,0.024,13.73 (hold -0.04 pclk),not run,0,not kept,not kept,41593
+signoff-02,sign-off (whole run on eco-01),-0.52,-0.61,0.010,13.38,0,0,730782,1066578,41593

@@ -28,8 +28,11 @@ def flow_slacks(table, check):
     with open(table) as stream:
         for row in csv.DictReader(stream):
             if row["check"] == check:
-                # The flow names pins with escaped brackets
-                slacks.setdefault(row["endpoint"].replace("\\", ""), float(row["slack_ns"]))
+                # The flow names pins with escaped brackets, and sign-off's
+                # reports name a register endpoint by its instance
+                pin = row["endpoint"].replace("\\", "")
+                slacks.setdefault(pin, float(row["slack_ns"]))
+                slacks.setdefault(pin.rsplit("/", 1)[0], float(row["slack_ns"]))
     return slacks
 
 

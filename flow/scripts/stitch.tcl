@@ -85,9 +85,19 @@ foreach clock {pclk clk} {
     set row [expr {($top - $y) / $stripe}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
+  set sorted {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    lappend sorted [lindex $item 2]
   }
+
+  # End no clock's part on a synchronizer's first stage
+  # Its last register feeds the lockup latch or the next chain's first
+  # register as well as the second stage.
+  if {[string match */stage1* [[lindex $sorted end] getName]]} {
+    set sorted [lreplace $sorted end-1 end [lindex $sorted end] [lindex $sorted end-1]]
+    puts "stitch: the $clock registers ended on a first stage, moved one place up"
+  }
+  lappend ordered {*}$sorted
 }
 
 # Cut the order into balanced chains
