@@ -36,8 +36,8 @@ PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl 
 CTS_KEY := $(call content_key,$(PLACE_KEY),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY),$(SESSION) flow/scripts/route.tcl)
 ECO_KEY := $(call content_key,$(ROUTE_KEY),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
-GDS_KEY := $(call content_key,$(ECO_KEY),)
-VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl)
+GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl)
+VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl $(sort $(wildcard tests/views/*)))
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) VERILOG_TOP_PARAMS="NUM_BINS $(NUM_BINS)" \
@@ -137,26 +137,30 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/gds.* $(BUILD)/7_eco.gds
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
+		json.dump(rules, open(sys.argv[2], "w"), indent=2)' $(PLATFORM_DIR)/fill.json $(BUILD)/fill.json
+	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(LOGS)/fill.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=mhd -rd in_def=$(BUILD)/7_eco.def \
+	klayout -zz -rd design_name=mhd -rd in_def=$(BUILD)/7_eco_fill.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
 		-rd seal_file="" -rd out_file=$(BUILD)/7_eco.gds -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 	touch $@
 
-# Hand-off views
+# Hand-off views, one OpenROAD session each, then the integrator checks
 VIEWS := $(CURDIR)/build/views
 $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 	rm -f $(STAMPS)/views.*
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for view in slow fast common; do \
+	for view in slow fast abstract func shift; do \
 		MHD_VIEW=$$view MHD_VIEWS=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_$$view.log; \
 	done
-	cp $(BUILD)/7_eco.gds $(VIEWS)/mhd.gds
+	tests/views/run.sh $(VIEWS) 2>&1 | tee $(LOGS)/views_checks.log
 	touch $@
 
 # Sign-off from a clean checkout
@@ -164,9 +168,9 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 include tests/scan_shift/Makefile.inc tests/xcheck/Makefile.inc
 
 signoff:
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views images
 	status=0; \
-	signoff run signoff/mhd.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/mhd.toml -j 8 --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

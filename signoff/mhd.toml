@@ -134,3 +134,20 @@ reason = "the sample format carries 6-bit I and Q in bits 5 to 0 and 13 to 8, an
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from a pclk register to a clk register"
+
+# Hand-off views, committed and written again by make views
+[[rebuilt]]
+committed = "views/mhd.lef"
+built = "build/views/mhd.lef"
+
+[[rebuilt]]
+committed = "views/mhd_slow.lib"
+built = "build/views/mhd_slow.lib"
+
+[[rebuilt]]
+committed = "views/mhd_fast.lib"
+built = "build/views/mhd_fast.lib"
+
+# Density rules, with the flow's metal fill in the GDS
+[decks]
+density = true

@@ -1,59 +1,311 @@
-# Hand-off views of one corner
+# Hand-off views
 
 set flow_dir [file dirname [file normalize [info script]]]
 set root [file normalize [file join $flow_dir .. ..]]
 set build [expr {[info exists ::env(MHD_BUILD)] ? $::env(MHD_BUILD) : "$root/build/flow"}]
+set stage [expr {[info exists ::env(MHD_STAGE)] ? $::env(MHD_STAGE) : "7_eco"}]
 set views $::env(MHD_VIEWS)
-set corner [expr {$::env(MHD_VIEW) eq "fast" ? "fast" : "slow"}]
+set view $::env(MHD_VIEW)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set_thread_count [expr {[info exists ::env(MHD_THREADS)] ? $::env(MHD_THREADS) : 4}]
+file mkdir $views
 
-# Load only this corner, so that no arc of the model mixes corners
-set conditions [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $conditions $corner] stdcell_view sram_view
-read_liberty $platform_dir/lib/$stdcell_view.lib
-foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $sram_dir/lib/${sram}_$sram_view.lib
+# Name the commit of the sources
+# The header names the last commit that changed what builds the views, not
+# HEAD: committing the views moves HEAD, and a rebuild must still compare
+# equal with them.
+set sources {rtl constraints flow eco Makefile}
+set commit [exec git -C $root log -1 --format=%h -- {*}$sources]
+if {[exec git -C $root status --porcelain -- {*}$sources] ne ""} {
+  append commit -dirty
 }
-read_db $build/7_eco.odb
+if {$stage ne "7_eco"} {
+  append commit ", trial on $stage"
+}
 
-# Corner-free views, from a session of the slow corner
-if {$::env(MHD_VIEW) eq "common"} {
-  read_spef $views/mhd_slow.spef
+# Put a comment header above a written view
+proc mhd_add_header {path header} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set stream [open $path w]
+  puts -nonewline $stream "$header\n$text"
+  close $stream
+}
+
+# Rectangles that cover an outline less its holes, in upright slices
+proc mhd_cut {outline holes} {
+  lassign $outline left bottom right top
+  set xs [list $left $right]
+  foreach hole $holes {
+    lappend xs [lindex $hole 0] [lindex $hole 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set open {}
+  set rects {}
+  foreach from [lrange $xs 0 end-1] to [lrange $xs 1 end] {
+    # Find the free spans of this slice
+    set blocked {}
+    foreach hole $holes {
+      lassign $hole x0 y0 x1 y1
+      if {$x0 <= $from && $x1 >= $to} {
+        lappend blocked [list $y0 $y1]
+      }
+    }
+    set free {}
+    set y $bottom
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        lappend free [list $y $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $top} {
+      lappend free [list $y $top]
+    }
+
+    # Extend the spans that go on, close the others
+    set next {}
+    foreach span $free {
+      dict set next $span [expr {[dict exists $open $span] ? [dict get $open $span] : $from}]
+    }
+    dict for {span start} $open {
+      if {![dict exists $next $span]} {
+        lappend rects [list $start [lindex $span 0] $from [lindex $span 1]]
+      }
+    }
+    set open $next
+  }
+  dict for {span start} $open {
+    lappend rects [list $start [lindex $span 0] $right [lindex $span 1]]
+  }
+  return $rects
+}
+
+# The same cut in upright or level slices, whichever takes fewer rectangles
+proc mhd_cut_both_ways {outline holes} {
+  set upright [mhd_cut $outline $holes]
+  set swapped {}
+  foreach hole $holes {
+    lassign $hole x0 y0 x1 y1
+    lappend swapped [list $y0 $x0 $y1 $x1]
+  }
+  lassign $outline x0 y0 x1 y1
+  set level {}
+  foreach rect [mhd_cut [list $y0 $x0 $y1 $x1] $swapped] {
+    lassign $rect a0 b0 a1 b1
+    lappend level [list $b0 $a0 $b1 $a1]
+  }
+  return [expr {[llength $level] < [llength $upright] ? $level : $upright}]
+}
+
+# Timing model of one corner
+if {$view in {slow fast}} {
+  # Read this corner alone
+  # With both corners loaded, the fast model got the slow clock-to-output.
+  set conditions {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.08 "1.08 V, 125 C"}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 1.32 "1.32 V, -40 C"}
+  }
+  lassign [dict get $conditions $view] stdcell_view sram_view supply condition
+  read_liberty $platform_dir/lib/$stdcell_view.lib
+  foreach sram $srams {
+    read_liberty $sram_dir/lib/${sram}_$sram_view.lib
+  }
+  read_db $build/$stage.odb
+
+  # Parasitics, extracted once routed
+  # A trial before routing times placement estimates at nominal RC.
+  if {[string match {[67]_*} $stage]} {
+    file copy -force $build/$stage.$view.spef $views/mhd_$view.spef
+    read_spef $views/mhd_$view.spef
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
+
+  # Read the functional constraints without the driving cells
+  # write_timing_model would count the drivers into every arc, and the
+  # integrator's own drivers would then be counted twice.
+  set stream [open $root/constraints/mhd_func.sdc]
+  set text [read $stream]
+  close $stream
+  if {[regsub -all -line {^set_driving_cell .*$} $text "" text] != 1} {
+    error "views: expected one set_driving_cell in mhd_func.sdc"
+  }
+  set model_sdc $views/mhd_func_model.sdc
+  set stream [open $model_sdc w]
+  puts -nonewline $stream $text
+  close $stream
   set ::clock_tree_built 1
-  read_sdc $root/constraints/mhd_func.sdc
-  write_sdc -no_timestamp $views/mhd_func.sdc
-  write_abstract_lef -bloat_occupied_layers $views/mhd.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/mhd.v
-  puts "views: wrote mhd_func.sdc, mhd.lef and mhd.v"
+  read_sdc $model_sdc
+  file delete $model_sdc
+
+  # Measure each clock's arrival at its registers
+  set arrivals {}
+  foreach clock {clk pclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times {*}[dict values $corners]
+    }
+    set mean [mean_clock_arrival $clock]
+    lappend arrivals [format "%s %.3f ns" $clock $mean]
+    puts [format "views: %s at %s, %d registers, arrival %.3f to %.3f ns, mean %.3f ns" $clock $view \
+      [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e9}] \
+      [expr {[tcl::mathfunc::max {*}$times] * 1e9}] $mean]
+  }
+
+  # Write the model
+  set lib $views/mhd_$view.lib
+  write_timing_model -library_name mhd_$view -cell_name mhd $lib
+
+  # Give the supplies as pg_pin groups
+  # The model lists VDD and VSS as plain inputs, which a top-level netlist
+  # without supply ports would leave floating.
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set maps "  voltage_map (VDD, $supply);\n  voltage_map (VSS, 0.0);\n"
+  if {![regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n$maps" text]} {
+    error "views: no nom_voltage in $lib"
+  }
+  foreach {pin type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$pin\"\\) \{\[^\{\}\]*\}"
+    set group "pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $type;\n    \}"
+    if {[regsub $pattern $text $group text] != 1} {
+      error "views: no plain pin $pin in $lib"
+    }
+  }
+  set stream [open $lib w]
+  puts -nonewline $stream $text
+  close $stream
+  mhd_add_header $lib [join [list \
+    "/* mhd timing model at $view ($condition)" \
+    "   Written by write_timing_model in flow/scripts/views.tcl (make views), commit $commit." \
+    "   Clock insertion delay is given by min_ and max_clock_tree_path on the clock pins." \
+    "   Mean register clock arrival: [join $arrivals {, }]. */"] \n]
+  puts "views: wrote mhd_$view.lib"
   exit
 }
 
-# Extract this corner
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/mhd_$corner.spef
-read_spef $views/mhd_$corner.spef
+# Abstract, netlists and layout
+if {$view eq "abstract"} {
+  read_db $build/$stage.odb
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  write_abstract_lef -bloat_occupied_layers $views/mhd_abstract.lef
+  set stream [open $views/mhd_abstract.lef]
+  set text [read $stream]
+  close $stream
+  file delete $views/mhd_abstract.lef
 
-# Read the functional constraints without drivers
-# write_timing_model would count the input ports' driving cell into every arc,
-# and the integrator's own drivers would then be counted twice.
-set stream [open $root/constraints/mhd_func.sdc]
-set text [read $stream]
-close $stream
-regsub -all -line {^set_driving_cell .*$} $text "" text
-regsub -all {\[file dirname \[info script\]\]} $text "{$root/constraints}" text
-set stream [open $views/mhd_func_no_drivers.sdc w]
-puts $stream $text
-close $stream
-set ::clock_tree_built 1
-read_sdc $views/mhd_func_no_drivers.sdc
-file delete $views/mhd_func_no_drivers.sdc
+  # Check the supply pins
+  foreach {pin use} {VDD POWER VSS GROUND} {
+    if {![regexp "\n  PIN $pin\n(.*?)\n  END $pin\n" $text -> body]} {
+      error "views: no pin $pin in the abstract"
+    }
+    set layers [lsort -unique [regexp -all -inline {LAYER \S+} $body]]
+    if {![string match "*USE $use ;*" $body] || $layers ne {{LAYER TopMetal1}}} {
+      error "views: pin $pin is not a $use pin on TopMetal1 alone: [string trim $body]"
+    }
+    puts "views: $pin is a $use pin on TopMetal1, [regexp -all {\mRECT\M} $body] straps"
+  }
 
-# Timing model
-write_timing_model -library_name mhd_$corner -cell_name mhd $views/mhd_$corner.lib
-puts "views: wrote mhd_$corner.lib and mhd_$corner.spef"
+  # Check that the obstructions cover Metal1 to TopMetal1 alone
+  set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  if {![regexp {\n  OBS\n(.*?)\n  END\nEND mhd\n} $text -> obstructions]} {
+    error "views: no obstruction section in the abstract"
+  }
+  set occupied [lmap layer [regexp -all -inline {LAYER \S+} $obstructions] {lindex $layer 1}]
+  if {$occupied ne $routing_layers} {
+    error "views: abstract obstructs $occupied, expected $routing_layers"
+  }
 
+  # Collect every pin shape by layer
+  set holes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend holes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # Cut the obstruction of each layer around its pins, one spacing apart
+  # write_abstract_lef covers the whole die on every occupied layer, pins
+  # included, so a router could not reach a pin without a short.
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set section "  OBS\n"
+  foreach layer $routing_layers {
+    set spacing [[$tech findLayer $layer] getSpacing]
+    set grown {}
+    if {[dict exists $holes $layer]} {
+      foreach hole [dict get $holes $layer] {
+        lassign $hole x0 y0 x1 y1
+        lappend grown [list [expr {max($x0 - $spacing, [lindex $outline 0])}] \
+          [expr {max($y0 - $spacing, [lindex $outline 1])}] \
+          [expr {min($x1 + $spacing, [lindex $outline 2])}] \
+          [expr {min($y1 + $spacing, [lindex $outline 3])}]]
+      }
+    }
+    set rects [mhd_cut_both_ways $outline $grown]
+    append section "    LAYER $layer ;\n"
+    foreach rect $rects {
+      append section "      RECT "
+      foreach value $rect {
+        append section " [expr {double($value) / $dbu}]"
+      }
+      append section " ;\n"
+    }
+    puts "views: $layer obstruction in [llength $rects] rectangles around [llength $grown] pin shapes"
+  }
+  append section "  END\nEND mhd\n"
+  regsub {\n  OBS\n.*?\n  END\nEND mhd\n} $text "\n$section" text
+
+  set stream [open $views/mhd.lef w]
+  puts -nonewline $stream $text
+  close $stream
+  mhd_add_header $views/mhd.lef [join [list \
+    "# mhd abstract" \
+    "# Written by write_abstract_lef in flow/scripts/views.tcl (make views), commit $commit," \
+    "# with the obstructions cut around the pins."] \n]
+  puts "views: wrote mhd.lef"
+
+  # Netlists, without and with supply ports
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/mhd.v
+  write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/mhd_pg.v
+  puts "views: wrote mhd.v and mhd_pg.v"
+
+  # Layout of the final database
+  if {$stage eq "7_eco"} {
+    file copy -force $build/7_eco.gds $views/mhd.gds
+    puts "views: copied mhd.gds"
+  }
+  exit
+}
+
+# Constraints of one mode, in a session of both corners as the flow has it
+if {$view in {func shift}} {
+  source $flow_dir/open.tcl
+  read_db $build/$stage.odb
+  mhd_set_rc
+  if {[string match {[67]_*} $stage]} {
+    mhd_read_spef $stage
+  } else {
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/mhd_$view.sdc
+  write_sdc -no_timestamp $views/mhd_$view.sdc
+  puts "views: wrote mhd_$view.sdc"
+  exit
+}
+
+error "views: unknown view $view"

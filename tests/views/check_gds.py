@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# Layout checks of the hand-off GDS
+# Run with the Python that has the klayout module ($PYTHON_EXE).
+
+import os
+import re
+import sys
+
+import klayout.db as kdb
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+VIEWS = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "views")
+
+# GDS layers of the kit (layer, datatype)
+TOPMETAL1 = 126
+TOPMETAL2 = 134
+TOPVIA2 = 133
+DRAWING, PIN, LABEL = 0, 2, 25
+
+# Density windows and limits of the kit's rules, in percent
+WINDOW_UM = 800.0
+DENSITY_LAYERS = {
+    "Activ": ((1, 0), (1, 22), (25, 65), (35, 55)),
+    "GatPoly": ((5, 0), (5, 22), None, (15, None)),
+    "Metal1": ((8, 0), (8, 22), (25, 75), (35, 60)),
+    "Metal2": ((10, 0), (10, 22), (25, 75), (35, 60)),
+    "Metal3": ((30, 0), (30, 22), (25, 75), (35, 60)),
+    "Metal4": ((50, 0), (50, 22), (25, 75), (35, 60)),
+    "Metal5": ((67, 0), (67, 22), (25, 75), (35, 60)),
+    "TopMetal1": ((126, 0), (126, 22), None, (25, 70)),
+}
+
+failures = 0
+
+
+def fail(message):
+    global failures
+    print(f"FAIL: {message}")
+    failures += 1
+
+
+def passed(message):
+    print(f"PASS: {message}")
+
+
+def region(layout, top, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return kdb.Region()
+    return kdb.Region(top.begin_shapes_rec(index))
+
+
+def supply_rects(lef_path):
+    """Supply pin rectangles of the abstract, in database units."""
+    with open(lef_path) as stream:
+        text = stream.read()
+    found = {}
+    for net in ("VDD", "VSS"):
+        match = re.search(rf"\n  PIN {net}\n(.*?)\n  END {net}\n", text, re.S)
+        if not match:
+            fail(f"no pin {net} in {lef_path}")
+            continue
+        body = match.group(1)
+        if set(re.findall(r"LAYER (\S+) ;", body)) != {"TopMetal1"}:
+            fail(f"abstract pin {net} is not on TopMetal1 alone")
+        found[net] = [
+            kdb.Box(*(round(float(value) * 1000) for value in rect.split()))
+            for rect in re.findall(r"RECT\s+([-\d. ]+?)\s*;", body)
+        ]
+    return found
+
+
+for name in ("mhd.gds", "mhd.lef"):
+    if not os.path.isfile(os.path.join(VIEWS, name)):
+        print(f"FAIL: {os.path.join(VIEWS, name)} is missing")
+        sys.exit(1)
+
+# Read the layout
+gds = os.path.join(VIEWS, "mhd.gds")
+print(f"check_gds: reading {gds}")
+layout = kdb.Layout()
+layout.read(gds)
+tops = layout.top_cells()
+if len(tops) != 1 or tops[0].name != "mhd":
+    print(f"FAIL: top cells {[cell.name for cell in tops]}, expected mhd alone")
+    sys.exit(1)
+top = tops[0]
+if layout.dbu != 0.001:
+    fail(f"database unit {layout.dbu} um, expected 0.001")
+box = top.bbox()
+print(f"check_gds: top cell mhd, {box.width() / 1000:.2f} x {box.height() / 1000:.2f} um")
+
+# Check that nothing lies on TopMetal2 or its vias
+count = 0
+for info in layout.layer_infos():
+    if info.layer in (TOPMETAL2, TOPVIA2):
+        count += region(layout, top, info.layer, info.datatype).count()
+if count:
+    fail(f"{count} shapes on TopMetal2 or TopVia2")
+else:
+    passed("no shape on TopMetal2 or TopVia2")
+
+# Check the supply pins on TopMetal1
+# Each strap of the abstract must be a TopMetal1 pin shape of the layout,
+# over drawn TopMetal1, with its net's label.
+pins = region(layout, top, TOPMETAL1, PIN)
+metal = region(layout, top, TOPMETAL1, DRAWING)
+labels = {}
+index = layout.find_layer(TOPMETAL1, LABEL)
+if index is not None:
+    for shape in top.begin_shapes_rec(index).each():
+        if shape.shape().is_text():
+            text = shape.shape().text.transformed(shape.trans())
+            labels.setdefault(text.string, []).append(text.position())
+for net, rects in supply_rects(os.path.join(VIEWS, "mhd.lef")).items():
+    missing = 0
+    for rect in rects:
+        strap = kdb.Region(rect)
+        if not (strap - pins).is_empty() or not (strap - metal).is_empty():
+            missing += 1
+    labelled = sum(1 for rect in rects if any(rect.contains(point) for point in labels.get(net, [])))
+    if missing or not rects or labelled == 0:
+        fail(f"{net}: {missing} of {len(rects)} straps not on TopMetal1 pins, {labelled} labelled")
+    else:
+        passed(f"{net}: {len(rects)} TopMetal1 straps are pins of the layout, {labelled} with the label {net}")
+others = sorted(name for name in labels if name not in ("VDD", "VSS"))
+if others:
+    fail(f"TopMetal1 labels other than the supplies: {others[:5]}")
+
+# Report the densities against the kit's rules
+# The windows are placed as the kit's deck places them on a die of this
+# size, so each lies wholly inside the block and no chip fill around it
+# can help.
+width, height = box.width(), box.height()
+size = round(WINDOW_UM * 1000)
+step = size // 2
+
+
+def origins(length):
+    starts = list(range(0, max(length - size, 0) + 1, step))
+    if starts[-1] + size < length:
+        starts.append(length - size)
+    return starts
+
+
+windows = [kdb.Box(x, y, x + size, y + size) for x in origins(width) for y in origins(height)]
+print(f"check_gds: {len(windows)} windows of {WINDOW_UM:.0f} x {WINDOW_UM:.0f} um")
+print("check_gds: layer      global  windows      window rule  global rule  fill needed")
+short = []
+for name, (drawn, filler, local, overall) in DENSITY_LAYERS.items():
+    shapes = (region(layout, top, *drawn) + region(layout, top, *filler)).merged()
+    overall_pct = 100.0 * shapes.area(box) / box.area()
+    shares = [100.0 * shapes.area(window) / window.area() for window in windows]
+    low, high = min(shares), max(shares)
+    needs = []
+    if local and low < local[0]:
+        needs.append(f"windows under {local[0]}%")
+    if local and high > local[1]:
+        needs.append(f"windows over {local[1]}%")
+    if overall[0] is not None and overall_pct < overall[0]:
+        needs.append(f"global under {overall[0]}%")
+    if overall[1] is not None and overall_pct > overall[1]:
+        needs.append(f"global over {overall[1]}%")
+    window_rule = f"{local[0]}-{local[1]}%" if local else "none"
+    global_rule = f"{overall[0]}-{overall[1]}%" if overall[1] is not None else f"min {overall[0]}%"
+    print(f"check_gds: {name:<10} {overall_pct:5.1f}%  {low:5.1f}-{high:5.1f}%  {window_rule:>11}  {global_rule:>11}  "
+          f"{', '.join(needs) or 'no'}")
+    if needs:
+        short.append(name)
+if short:
+    print(f"check_gds: note: the block alone breaks the kit's density rules on {', '.join(short)}")
+else:
+    print("check_gds: note: the block alone meets the kit's density rules")
+
+if failures:
+    print(f"check_gds: {failures} failures")
+    sys.exit(1)
+print("check_gds: all passed")

@@ -1,0 +1,249 @@
+# Abstract against the database
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set build [expr {[info exists ::env(MHD_BUILD)] ? $::env(MHD_BUILD) : "$root/build/flow"}]
+set stage [expr {[info exists ::env(MHD_STAGE)] ? $::env(MHD_STAGE) : "7_eco"}]
+set views [expr {[info exists ::env(MHD_VIEWS)] ? $::env(MHD_VIEWS) : "$root/build/views"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set failures 0
+
+proc fail {message} {
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+proc pass {message} {
+  puts "PASS: $message"
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc area {rect} {
+  lassign $rect x0 y0 x1 y1
+  return [expr {wide($x1 - $x0) * ($y1 - $y0)}]
+}
+
+# Pin shapes of a terminal, as sorted {layer x0 y0 x1 y1}, relative to an origin
+proc shapes {boxes {x 0} {y 0}} {
+  set found {}
+  foreach box $boxes {
+    lappend found [list [[$box getTechLayer] getName] [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+      [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+  }
+  return [lsort $found]
+}
+
+foreach file [list $views/mhd.lef $build/$stage.odb] {
+  if {![file exists $file]} {
+    puts "FAIL: $file is missing"
+    exit 1
+  }
+}
+
+# Read the abstract into a fresh database
+puts "check_lef: reading the kit's LEF and $views/mhd.lef"
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $views/mhd.lef
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set master [$db findMaster mhd]
+if {$master eq "NULL"} {
+  puts "FAIL: no macro mhd in the abstract"
+  exit 1
+}
+
+# Read the database beside it
+puts "check_lef: reading $build/$stage.odb"
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $build/$stage.odb
+set block [[$reference getChip] getBlock]
+set die [$block getDieArea]
+lassign [list [$die xMin] [$die yMin]] die_x die_y
+
+# Check the class and size
+if {[$master getType] ne "BLOCK"} {
+  fail "class [$master getType], expected BLOCK"
+}
+set size [format "%.2f x %.2f um" [microns [$master getWidth]] [microns [$master getHeight]]]
+set die_size [format "%.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
+if {$size ne $die_size || $size ne "1556.16 x 1035.72 um"} {
+  fail "size $size, database die $die_size, frozen die 1556.16 x 1035.72 um"
+} else {
+  pass "size $size, as the database's die"
+}
+
+# Compare every pin with the database's block pin
+set mterms {}
+foreach mterm [$master getMTerms] {
+  dict set mterms [$mterm getName] $mterm
+}
+set counts {}
+set matched 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $mterms $name]} {
+    fail "pin $name of the database is missing from the abstract"
+    continue
+  }
+  set mterm [dict get $mterms $name]
+  dict unset mterms $name
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  set expected [shapes $boxes $die_x $die_y]
+  set lef_boxes {}
+  foreach mpin [$mterm getMPins] {
+    lappend lef_boxes {*}[$mpin getGeometry]
+  }
+  set found [shapes $lef_boxes]
+  if {$found ne $expected} {
+    fail "pin $name: abstract $found, database $expected"
+    continue
+  }
+  if {[$mterm getIoType] ne [$bterm getIoType] || [$mterm getSigType] ne [$bterm getSigType]} {
+    fail "pin $name: abstract [$mterm getIoType] [$mterm getSigType], database [$bterm getIoType] [$bterm getSigType]"
+    continue
+  }
+
+  # Find the edge of a signal pin, or check a supply on TopMetal1
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    set layers [lsort -unique [lmap shape $found {lindex $shape 0}]]
+    if {$layers ne "TopMetal1"} {
+      fail "supply pin $name on $layers, expected TopMetal1"
+      continue
+    }
+    puts "check_lef: $name is a [$mterm getSigType] pin on TopMetal1, [llength $found] straps"
+  } else {
+    if {[llength $found] != 1} {
+      fail "signal pin $name has [llength $found] shapes"
+      continue
+    }
+    lassign [lindex $found 0] layer x0 y0 x1 y1
+    set edges {}
+    if {$x0 == 0} { lappend edges west }
+    if {$x1 == [$master getWidth]} { lappend edges east }
+    if {$y0 == 0} { lappend edges south }
+    if {$y1 == [$master getHeight]} { lappend edges north }
+    if {[llength $edges] != 1} {
+      fail "signal pin $name touches edges {$edges}"
+      continue
+    }
+    dict incr counts "$layer on the $edges edge"
+  }
+  incr matched
+}
+dict for {name mterm} $mterms {
+  fail "pin $name of the abstract is not in the database"
+}
+pass "$matched of [llength [$block getBTerms]] pins equal the database's in shape, layer, direction and use"
+dict for {group count} $counts {
+  puts "check_lef: $count signal pins on $group"
+}
+
+# Check the obstructions layer by layer
+# Each covers the die less its layer's pins, each grown by the layer's
+# spacing, and touches no pin.
+set outline [list 0 0 [$master getWidth] [$master getHeight]]
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set keepouts {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      set spacing [[$tech findLayer $layer] getSpacing]
+      dict lappend keepouts $layer [list [expr {max([$box xMin] - $spacing, 0)}] \
+        [expr {max([$box yMin] - $spacing, 0)}] [expr {min([$box xMax] + $spacing, [$master getWidth])}] \
+        [expr {min([$box yMax] + $spacing, [$master getHeight])}]]
+    }
+  }
+}
+foreach layer [dict keys $obstructions] {
+  if {$layer ni $routing_layers} {
+    fail "obstruction on $layer, outside Metal1 to TopMetal1"
+  }
+}
+foreach layer $routing_layers {
+  if {![dict exists $obstructions $layer]} {
+    fail "no obstruction on $layer"
+    continue
+  }
+  set rects [dict get $obstructions $layer]
+  set holes [expr {[dict exists $keepouts $layer] ? [dict get $keepouts $layer] : {}}]
+  set covered 0
+  set faults 0
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$x0 < 0 || $y0 < 0 || $x1 > [$master getWidth] || $y1 > [$master getHeight]} {
+      incr faults
+    }
+    incr covered [area $rect]
+  }
+  set pieces [concat $rects $holes]
+  for {set i 0} {$i < [llength $pieces]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $pieces]} {incr j} {
+      if {[overlap [lindex $pieces $i] [lindex $pieces $j]]} {
+        incr faults
+      }
+    }
+  }
+  foreach hole $holes {
+    incr covered [area $hole]
+  }
+  if {$faults || $covered != [area $outline]} {
+    fail "$layer obstruction: $faults overlaps or overhangs, [format %.1f [expr {100.0 * $covered / [area $outline]}]]% of the die covered with the pins' keep-outs"
+  } else {
+    pass "$layer obstruction: [llength $rects] rectangles, clear of [llength $holes] pin shapes by the layer's spacing, the rest of the die covered"
+  }
+}
+
+# Place the block in a small top
+set chip [odb::dbChip_create $db $tech views_top]
+set top [odb::dbBlock_create $chip views_top]
+$top setDieArea [odb::new_Rect 0 0 [expr {2000 * $dbu}] [expr {1400 * $dbu}]]
+set instance [odb::dbInst_create $top $master u_mhd]
+set x [expr {200 * $dbu}]
+set y [expr {150 * $dbu}]
+$instance setOrient R0
+$instance setLocation $x $y
+$instance setPlacementStatus PLACED
+set box [$instance getBBox]
+set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set want [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+if {$placed ne $want} {
+  fail "u_mhd placed at [lmap v $placed {microns $v}], expected [lmap v $want {microns $v}]"
+}
+set moved 0
+foreach iterm [$instance getITerms] {
+  set mterm [$iterm getMTerm]
+  set mbox [$mterm getBBox]
+  set ibox [$iterm getBBox]
+  if {[$ibox xMin] != [$mbox xMin] + $x || [$ibox yMin] != [$mbox yMin] + $y
+      || [$ibox xMax] != [$mbox xMax] + $x || [$ibox yMax] != [$mbox yMax] + $y} {
+    fail "pin [$mterm getName] of u_mhd at the wrong place"
+  } else {
+    incr moved
+  }
+}
+pass "u_mhd placed at (200, 150) um in a 2000 x 1400 um top, $moved pins where the abstract puts them"
+
+if {$failures} {
+  puts "check_lef: $failures failures"
+  exit 1
+}
+puts "check_lef: all passed"
