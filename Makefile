@@ -137,8 +137,6 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/gds.* $(BUILD)/7_eco.gds
-	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
-		json.dump(rules, open(sys.argv[2], "w"), indent=2)' $(PLATFORM_DIR)/fill.json $(BUILD)/fill.json
 	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(LOGS)/fill.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \

@@ -25,10 +25,12 @@ and routing runs are named where they have been made.
      - One stop register at the east port drives every enable through
        buffers only (specification, Stop).
      - bench runs ``stop`` and ``short`` (at most two records after the stop
-       rises, stream exact); the stop tree from the port register to the
-       farthest clock-gate enable has +0.61 ns of slack at slow after the
-       clock tree (cts-04) and misses by 0.03 ns after routing (route-03, bin
-       2's gate enable, listed as a sign-off miss).
+       rises, stream exact); sign-off timing of the stop tree from the port
+       register to bin 2's clock-gate enable, which is timed against the
+       gate's early clock: -0.52 ns on eco-01 (signoff-02), +0.517 ns on
+       eco-03 (signoff-03), the worst setup endpoint of the block. The
+       structure of the stop tree and the clock gates is the plan's; the
+       fix is in the flow (correlate-01, route-05).
    * - R2
      - LLR sums compared modulo 256: at penalty 15 on a clean burst a sum of
        163 reads as -93 and the strongest LLRs change sign.
@@ -92,11 +94,13 @@ and routing runs are named where they have been made.
      - minor
      - Each SRAM clock pin at its clock gate's output, about 1.0 ns ahead of
        its branch's registers; functional ``A_BM`` tied high.
-     - the clock-tree runs: the metric stores' clock pins lead their
-       branches by 0.7 to 0.8 ns and the sample buffers' by none, so 371 of
-       the 1,453 hold buffers of cts-03 feed SRAM inputs, mostly BIST and
-       address pins. The fix holds only in part; hold at the SRAM pins is met
-       with those buffers.
+     - the clock-tree and routing runs: on route-05 the metric stores'
+       clock pins arrive at 1.32 to 1.58 ns at slow, 0.50 to 0.76 ns ahead
+       of the registers' mean (2.08 ns), and the sample buffers' at 2.32 ns,
+       0.24 ns behind it. cts-03 needed 371 of its 1,453 hold buffers at
+       SRAM inputs, mostly BIST and address pins. The fix holds only in part;
+       hold at the SRAM pins is met with those buffers (worst 0.023 ns at
+       slow on route-05, 0.034 ns after the ECO's hold repair).
    * - R10
      - BIST entry and exit broke the macros' rule on accesses around a change
        of ``A_BIST_EN``.

@@ -1,9 +1,43 @@
 Integrating Limoges-MHD
 =======================
 
-``mhd`` (built with ``NUM_BINS = 3``) is delivered as a hard macro with its GDS, LEF abstract, Liberty
-views at the slow and fast corners, netlist, SPEF and SDC. This page tells
-you what the chip must provide around it.
+``mhd`` (built with ``NUM_BINS = 3``) is delivered as a hard macro of
+1556.16 x 1035.72 um. ``make views`` writes its views from the final
+database into ``build/views``, and the LEF abstract and both Liberty models
+are also committed under ``views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``mhd.gds``
+     - Metal1 to TopMetal1 with metal fill (datatype 22); nothing on TopVia2
+       or TopMetal2
+   * - abstract
+     - ``mhd.lef``
+     - outline, every signal pin on its layer and edge, the TopMetal1 supply
+       straps as ``VDD`` (POWER) and ``VSS`` (GROUND) pins, obstructions on
+       Metal1 to TopMetal1 elsewhere
+   * - netlist
+     - ``mhd.v``, ``mhd_pg.v``
+     - without and with supply ports, fill cells left out
+   * - timing models
+     - ``mhd_slow.lib`` (1.08 V, 125 C), ``mhd_fast.lib`` (1.32 V, -40 C)
+     - every port's arcs against ``clk`` or ``pclk``, pin capacitances,
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins
+   * - parasitics
+     - ``mhd_slow.spef``, ``mhd_fast.spef``
+     - the routed block, capacitance scaled by 1.12 and 0.88
+   * - constraints
+     - ``mhd_func.sdc``, ``mhd_shift.sdc``
+     - one file for each mode, as the block was signed off
+
+This page tells you what the chip must provide around the block. The
+specification, the interface specification and the model under ``model/``
+are part of the hand-off.
 
 Clocks
 ------
@@ -24,10 +58,31 @@ Clocks
      - asynchronous to ``clk``
      - APB clock, north edge; 25 MHz in scan shift
 
-The block balances its own trees. The port budgets in the SDC count from the
-mean clock arrival at the port registers, so the chip's clock tree should
-reach the ``clk`` and ``pclk`` pins with the latency that the Liberty views
-assume (zero at the pin).
+The block balances its own trees. The models give the clock pins' insertion
+delay as the range of their sinks' arrivals, and the mean register arrival
+stands in each model's header. Your clock tree should treat each clock pin
+as a sink with that latency. The figures below exclude the driver at the
+pin; the block's own constraints assume an ``sg13g2_buf_4`` there, which adds
+about 0.27 ns at slow and 0.08 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion delay (ns)
+     - slow
+     - fast
+   * - ``clk``, earliest to latest sink
+     - 1.050 to 2.197
+     - 0.473 to 1.004
+   * - ``clk``, mean of its 5,428 registers
+     - 1.806
+     - 0.815
+   * - ``pclk``, earliest to latest sink
+     - 2.338 to 2.372
+     - 0.985 to 1.015
+   * - ``pclk``, mean of its 133 registers
+     - 2.356
+     - 1.005
 
 Resets
 ------
@@ -38,30 +93,39 @@ may be used alone, with the effects given in the specification's Clocks,
 resets and crossings section. In scan test (``test_mode`` = 1) the reset pins
 drive the registers directly, so the tester controls them.
 
-Interfaces
-----------
+Pins and budgets
+----------------
+
+Signal pins are on Metal2 at the north and south edges and on Metal3 at the
+east and west edges, at least two tracks apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer, pins
      - Ports
      - Budget (mode func)
    * - west
+     - Metal3, 19
      - ``s_axis_*`` from the channelizer
      - 2.9 ns in, 2.9 ns out
    * - east
+     - Metal3, 27
      - ``llr_*`` to the turbo decoder
      - 3.6 ns in, 3.6 ns out, 50 fF
    * - north
+     - Metal2, 83
      - ``apb_*``, ``pclk``, ``presetn``
      - 8 ns each way on ``pclk``
    * - south
-     - ``bist_*``
-     - 3.3 ns each way
-   * - south
-     - ``scan_*``, ``scan_en``, ``test_mode``, ``clk``, ``rst_n``
-     - scan ports 10 ns in mode shift
+     - Metal2, 228
+     - ``bist_*`` under the west column; ``scan_*``, ``scan_en``,
+       ``test_mode``, ``clk`` and ``rst_n`` in the first 100 um
+     - ``bist_*`` 3.3 ns each way; scan ports 10 ns in mode shift
+
+Budgets count from the mean register arrival of the port's clock. In mode
+shift both clocks run at 25 MHz in phase, and every scan port has 10 ns.
 
 Inputs are assumed driven by ``sg13g2_buf_4``, and outputs see 20 fF unless
 stated. The decoder sits across the die: ``llr_stop`` is registered at the
@@ -72,14 +136,15 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, 3.2 um wide
-and 75.6 um apart for each net, running north to south over the whole core.
-TopMetal2 belongs to the chip. The block's static drop is analysed with the
-supply fed only where an assumed chip grid crosses those straps: horizontal
-TopMetal2 straps, 10 um wide, VDD and VSS alternating every 50 um, so that
-each net crosses the block every 100 um, starting 25 um (VDD) and 75 um (VSS)
-above the die's south edge. If your grid is sparser, the block's drop grows,
-and the specification's 3% per rail is shared between the block and the chip
-grid, since their drops add.
+and 75.6 um apart for each net (20 VDD and 21 VSS straps), running north to
+south over the whole core. TopMetal2 belongs to the chip: your TopMetal2 grid
+must cross the straps and drop TopVia2 onto them. The block's static drop
+was analysed with the supply fed only where horizontal TopMetal2 straps,
+10 um wide, VDD and VSS alternating every 50 um, cross those straps, starting
+25 um (VDD) and 75 um (VSS) above the die's south edge. With that grid the
+block's own drop is 0.17% (2.1 mV) at 90 mW, which leaves 2.8% of the
+specification's 3% per rail to the chip grid. A sparser grid raises the
+block's share.
 
 What the chip must guarantee
 ----------------------------
@@ -96,8 +161,26 @@ What the chip must guarantee
 Scan and BIST
 -------------
 
-Full scan uses eight chains of equal length, from ``scan_in[7:0]`` to
+Full scan uses eight chains of 695 registers, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted with ``scan_en`` = 1 and ``test_mode`` = 1 at
-25 MHz on both clocks. Every clock gate opens while ``scan_en`` is 1. The
-five SRAMs share one BIST port (interface, BIST port); ``bist_en`` bit 0 and
-1 select the sample buffers and bit 2+b the forward-metric store of bin b.
+25 MHz on both clocks. Chain 0 starts with the 132 ``pclk`` registers and
+passes to ``clk`` through one lockup latch, ``scan_lockup_0``, which is
+transparent while ``pclk`` is low. Every clock gate opens while ``scan_en``
+is 1, and ``test_mode`` connects the reset pins straight to the registers.
+Hold ``scan_in`` at 0 in functional use: the functional constraints carry no
+path from it. The five SRAMs share one BIST port (interface, BIST port);
+``bist_en`` bit 0 and 1 select the sample buffers and bit 2+b the
+forward-metric store of bin b.
+
+What the views leave out
+------------------------
+
+- The LEF has no antenna figures. Nets that cross the block's edge should
+  get a diode at the chip's side of each input pin.
+- The timing models carry no on-chip variation, take no slew at the clock
+  pins into account and are written for mode func only. Time shift mode with
+  the netlist, the SPEF and ``mhd_shift.sdc``.
+- With ideal clocks at the top, time one corner a session, since a session
+  with both models loaded takes the slow clock tree delay at fast.
+- The GDS carries metal fill for the kit's windowed density rules. Its
+  fill keeps 1.0 um from other shapes and none from the outline.

@@ -917,7 +917,8 @@ Repair holds nets to targets tighter than Liberty's:
      - 2.5 ns
      - 0.22 ns
      - sign-off holds clock pins to 150 ps at the typical corner, and a
-       clock slew at slow is about 1.5 times its typical value
+       clock slew at slow is about 1.3 times its typical value (signoff-03
+       read 81 ps at typical where the flow read 106 ps at slow)
 
 A clock leaf over its target gets a stronger driver, or a buffer of its own
 at the centroid of the pins over the target, after the tree is built and

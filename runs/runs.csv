@@ -13,3 +13,9 @@ route-03,detailed route (0 markers),-0.51,-0.94,0.03,13.73 (hold -0.05 pclk),0,0
 signoff-01,sign-off (whole run on route-03),-0.79,-2.40,0.013 (func) / -0.032 (shift),13.38,0,0,730800,1066596,41593
 eco-01,ECO on the routed database (0 markers),-0.03,-0.03,0.024,13.73 (hold -0.04 pclk),not run,0,not kept,not kept,41593
 signoff-02,sign-off (whole run on eco-01),-0.52,-0.61,0.010,13.38,0,0,730782,1066578,41593
+cts-05,clock tree (sign-off parasitic scales),-0.02,-0.02,0.04,13.70,not run,not run,735739,1071535,not kept
+route-04,detailed route (stopped at iteration 43; 4 to 36 markers),-0.44 (global route),not kept,-0.06 (global route),not run,0 after 100 extra iterations,110 at iteration 9,not kept,not kept,not kept
+route-05,detailed route (0 markers),-0.10,-0.13,-0.02,14.26 (hold -0.02),0 after 9 extra iterations,0,741044,1076840,42443
+eco-02,ECO: electrical repair and setup sizing (0 markers),0.517,0.00,-0.024,not run,not run,0,not kept,not kept,not kept
+eco-03,ECO: as eco-02 with hold repair (0 markers),0.517,0.00,0.032,14.25 (hold 0.032),not run,0,not kept,not kept,42453
+signoff-03,sign-off (whole run on eco-03; crossings failed),0.517,0.00,0.032,14.25,0,0,741302,1077098,42453
