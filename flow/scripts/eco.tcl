@@ -81,6 +81,44 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# Find new and resized cells
+proc changed_cells {report} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+      dict set changed $name 1
+      if {$report} {
+        puts "eco: added $name ([[$inst getMaster] getName])"
+      }
+    } elseif {[lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+      if {$report} {
+        puts "eco: resized $name ([lindex [dict get $::cells_before $name] 0] to [[$inst getMaster] getName])"
+      }
+    }
+  }
+  return $changed
+}
+
+# Legalize only the changed cells
+# Every other cell is locked for detailed_placement and given back its own
+# status after, so the routed neighbours stay where they are.
+proc legalize_changed {changed} {
+  set block [ord::get_db_block]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+
 set nets_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -101,6 +139,42 @@ global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 10
 puts "eco: after electrical repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Legalize the resized cells, which also readies the placer for new cells
+legalize_changed [changed_cells 0]
+
+# Mend clock leaves that read over the target once extracted
+set leaves [mhd_fix_clock_leaves 0.22 ecoleaf]
+puts "eco: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_clock_slew]"
+
+# Buffer each load whose own Liberty slew limit is under the flow's target
+# repair_design left an SRAM BIST pin over its 0.60 ns limit on a routed net.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slews [sta::redirect_string_end]
+set buffered 0
+foreach line [split $slews \n] {
+  if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+    continue
+  }
+  if {$limit >= 1.0} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  puts "eco: buffered $name, slew $slew ns over its $limit ns limit"
+  incr buffered
+}
+report_check_types -max_slew -violators
 
 # Shorten the hold delay cells on the failing paths
 # repair_timing stops here on the first resized driver (RSZ-0074), since it
@@ -216,47 +290,6 @@ report_worst_slack -max
 report_tns -max
 report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
-
-# Find new and resized cells
-proc changed_cells {report} {
-  set changed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::cells_before $name]} {
-      dict set changed $name 1
-      if {$report} {
-        puts "eco: added $name ([[$inst getMaster] getName])"
-      }
-    } elseif {[lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      dict set changed $name 1
-      if {$report} {
-        puts "eco: resized $name ([lindex [dict get $::cells_before $name] 0] to [[$inst getMaster] getName])"
-      }
-    }
-  }
-  return $changed
-}
-
-# Legalize only the changed cells
-# Every other cell is locked for detailed_placement and given back its own
-# status after, so the routed neighbours stay where they are.
-proc legalize_changed {changed} {
-  set block [ord::get_db_block]
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      dict set statuses [$inst getName] PLACED
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-}
-
-# Legalize the resized cells, which also readies the placer for new cells
-legalize_changed [changed_cells 0]
 
 # Mend hold misses at the fast corner with a cell before the endpoint
 # A buffer goes in first and becomes a longer delay cell until hold has the
