@@ -104,5 +104,5 @@ runs the same command, in about 7 minutes on this machine.
 `make signoff` builds everything from a clean checkout to the filled GDS,
 the hand-off views and the pictures, and runs the whole sign-off with
 `--record`, the gate-level scan-shift simulation of the routed netlist and the
-four-state simulation. It takes about two hours at eight threads. `NUM_BINS=N`
+four-state simulation. It takes about an hour at eight threads. `NUM_BINS=N`
 builds another bin count beside the frozen one.
