@@ -786,7 +786,7 @@ at its port, by ``sg13g2_dlygate4sd3_1`` and then ``sg13g2_buf_8`` cells,
 until its mean register arrival lies within 0.05 ns of clk's. After the tree
 the constraints are read again, so that the port budgets count from the
 registers' mean arrival, and setup and hold are repaired at both corners
-with margins of 0.05 ns and 0.08 ns.
+with margins of 0.05 ns and 0.15 ns.
 
 .. list-table::
    :header-rows: 1
@@ -921,5 +921,15 @@ Repair holds nets to targets tighter than Liberty's:
        read 81 ps at typical where the flow read 106 ps at slow)
 
 A clock leaf over its target gets a stronger driver, or a buffer of its own
-at the centroid of the pins over the target, after the tree is built and
-again on the global routes.
+at the centroid of the pins over the target, after the tree is built, on the
+global routes and again on the extraction. The global routes can read a
+leaf well under its extracted slew (0.19 against 0.33 ns at slow in
+signoff-04), so the last mend is the one that counts.
+
+The ECO stage works on the routed database with the extraction of both
+corners. It repairs slew and capacitance, buffers each load over its own
+Liberty limit (an SRAM BIST pin has 0.60 ns), mends clock leaves, shortens
+hold delay cells and upsizes drivers on failing setup paths while hold
+through them keeps 0.05 ns, and puts a buffer or delay cell before each
+endpoint with less than 0.03 ns of hold. The changed nets are routed again
+incrementally.

@@ -91,3 +91,27 @@ hold for the whole chip: Metal2 and Metal3 stay under 35% because the
 routing leaves few gaps of 3 um there, Activ needs a front-end fill that the
 flow does not draw, and TopMetal2 is the chip's layer, which the block must
 not use. These stand in ``signoff/pending``.
+
+fill-03: smaller squares, not adopted
+-------------------------------------
+
+A third set of rules added squares of 1.5 and 1.2 um and brought the spacing
+to 0.45 um between fill shapes and to other shapes, on the ECO database of
+the trial of commit 307d324 (``build/lead`` only, not in the flow). It placed
+386,296 shapes and lifted the global figures of Metal2 and Metal3 to 35.0%,
+exactly the kit's minimum, and the sign-off DRC with the density rules then
+failed only the two rules that no metal fill of the block can meet:
+
+.. code-block:: text
+
+   check_gds: Metal2      35.0%   32.9- 34.8%       25-75%       35-60%  no
+   check_gds: Metal3      35.0%   31.8- 35.1%       25-75%       35-60%  no
+   FAIL  drc          3 of 5 items passed, 1229 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+These rules were not put into the flow. Their margin on Metal2 and Metal3 is
+nil, so a different layout can fall back under 35%. The change also came too
+late for a clean ``make signoff`` before the release. The flow keeps fill-02's
+rules, and Metal2 and Metal3 stay in ``signoff/pending`` with fill-03 as the
+best figure.
