@@ -68,21 +68,21 @@ about 0.27 ns at slow and 0.08 ns at fast.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay (ns)
+   * - Insertion delay (ns, views of signoff-05)
      - slow
      - fast
    * - ``clk``, earliest to latest sink
-     - 1.050 to 2.197
-     - 0.473 to 1.004
+     - 1.044 to 2.169
+     - 0.468 to 0.984
    * - ``clk``, mean of its 5,428 registers
-     - 1.806
-     - 0.815
+     - 1.807
+     - 0.818
    * - ``pclk``, earliest to latest sink
-     - 2.338 to 2.372
-     - 0.985 to 1.015
+     - 2.352 to 2.375
+     - 0.999 to 1.014
    * - ``pclk``, mean of its 133 registers
-     - 2.356
-     - 1.005
+     - 2.364
+     - 1.007
 
 Resets
 ------
