@@ -19,3 +19,6 @@ route-05,detailed route (0 markers),-0.10,-0.13,-0.02,14.26 (hold -0.02),0 after
 eco-02,ECO: electrical repair and setup sizing (0 markers),0.517,0.00,-0.024,not run,not run,0,not kept,not kept,not kept
 eco-03,ECO: as eco-02 with hold repair (0 markers),0.517,0.00,0.032,14.25 (hold 0.032),not run,0,not kept,not kept,42453
 signoff-03,sign-off (whole run on eco-03; crossings failed),0.517,0.00,0.032,14.25,0,0,741302,1077098,42453
+fill-02,DRC with the density rules on the fill of eco-03,0.517,0.00,0.032,14.25,not run,4 global density rules,not kept,not kept,not kept
+signoff-04,make signoff from a clean checkout of 565a8d8,0.105,0.00,0.014,14.22,0,0 (4 global density rules),741329,1077125,42485
+signoff-05,make signoff from a clean checkout of c1501ba,0.103,0.00,0.012,14.21,0,0 (4 global density rules pending),741367,1077163,42487
