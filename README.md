@@ -81,7 +81,7 @@ slow.
 
 ## Release 1.0
 
-The release is commit @TAG@, tagged `v1.0`. It delivers the RTL, the
+The release is the commit tagged `v1.0`. It delivers the RTL, the
 specification, the model, the bench, the constraints, the flow that rebuilds
 every result with `make signoff`, and the hand-off views (`views/`, and
 `build/views` after `make views`). It was checked by a `make signoff` run from a
