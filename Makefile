@@ -36,7 +36,7 @@ PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl 
 CTS_KEY := $(call content_key,$(PLACE_KEY),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY),$(SESSION) flow/scripts/route.tcl)
 ECO_KEY := $(call content_key,$(ROUTE_KEY),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
-GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl)
+GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
 VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl $(sort $(wildcard tests/views/*)))
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -46,6 +46,7 @@ export MHD_BUILD := $(BUILD)
 export MHD_THREADS := $(THREADS)
 export MHD_SYNTH_ODB := $(BUILD)/orfs/results/ihp-sg13g2/mhd/base/1_synth.odb
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+PYTHON := $(or $(PYTHON_EXE),python3)
 
 # Run a stage script into its log
 stage = mkdir -p $(LOGS) && rm -f $(STAMPS)/$(1).* && \
@@ -147,6 +148,8 @@ $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
 		-rd seal_file="" -rd out_file=$(BUILD)/7_eco.gds -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	mkdir -p $(BUILD)/reports
+	$(PYTHON) flow/scripts/density.py $(BUILD)/7_eco.gds $(BUILD)/reports/density.rpt 2>&1 | tee $(LOGS)/density.log
 	touch $@
 
 # Hand-off views, one OpenROAD session each, then the integrator checks

@@ -6,6 +6,8 @@ patience = 4
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/mhd/base/1_2_yosys.v"
 odb = "build/flow/7_eco.odb"
+# The kit's global density rules are judged at the chip, after the chip's
+# fill and its TopMetal2 grid. The block's GDS carries its own metal fill.
 gds = "build/flow/7_eco.gds"
 
 [[mode]]
@@ -147,7 +149,3 @@ built = "build/views/mhd_slow.lib"
 [[rebuilt]]
 committed = "views/mhd_fast.lib"
 built = "build/views/mhd_fast.lib"
-
-# Density rules, with the flow's metal fill in the GDS
-[decks]
-density = true

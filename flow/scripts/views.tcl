@@ -269,13 +269,192 @@ if {$view eq "abstract"} {
   append section "  END\nEND mhd\n"
   regsub {\n  OBS\n.*?\n  END\nEND mhd\n} $text "\n$section" text
 
+  # Antenna areas of the cell pins, by master and pin
+  # A pin that gives its gate area on several layers gets the largest, which
+  # is the whole gate behind it, as OpenROAD's antenna checker takes it.
+  proc mhd_read_antenna {path figures} {
+    set stream [open $path]
+    set master ""
+    set pin ""
+    while {[gets $stream line] >= 0} {
+      regexp {^\s*MACRO\s+(\S+)} $line -> master
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+        set kind [string tolower $kind]
+        if {![dict exists $figures $master $pin $kind] || $value > [dict get $figures $master $pin $kind]} {
+          dict set figures $master $pin $kind $value
+        }
+      }
+    }
+    close $stream
+    return $figures
+  }
+  set antenna [mhd_read_antenna $platform_dir/lef/sg13g2_stdcell.lef {}]
+  foreach sram $srams {
+    set antenna [mhd_read_antenna $sram_dir/lef/$sram.lef $antenna]
+  }
+
+  # Metal and cut area of a net, by layer, in square database units
+  # Every segment counts as drawn, end extensions included, and every via
+  # with its pads, so the overlaps at bends and pads count twice.
+  proc mhd_net_area {net} {
+    set boxes {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+
+    # Take each shape as read, since the iterator reuses it
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::new_dbWirePathItr]
+      set path [odb::new_dbWirePath]
+      set step [odb::new_dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+          set shape [$step cget -shape]
+          if {![$shape isVia]} {
+            set parts [list $shape]
+          } elseif {[$shape getTechVia] ne "NULL"} {
+            set parts [[$shape getTechVia] getBoxes]
+          } else {
+            set parts [[$shape getVia] getBoxes]
+          }
+          foreach part $parts {
+            lappend boxes [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]
+          }
+        }
+      }
+      odb::delete_dbWirePathItr $paths
+    }
+
+    set area {}
+    foreach {layer x0 y0 x1 y1} $boxes {
+      dict incr area $layer [expr {wide($x1 - $x0) * ($y1 - $y0)}]
+    }
+    return $area
+  }
+
+  # Inputs that the RTL ignores
+  # Synthesis leaves them without a sink, so they get their pin metal alone.
+  set ignored {apb_addr[0] apb_addr[1] s_axis_tdata[6] s_axis_tdata[7] s_axis_tdata[14] s_axis_tdata[15]}
+  for {set bit 16} {$bit < 32} {incr bit} {
+    lappend ignored "apb_wdata\[$bit\]"
+  }
+
+  # Give every signal pin the antenna areas of its whole net
+  # A net that reaches several pins counts in full at each of them.
+  set square [expr {double($dbu) * $dbu}]
+  set directions {}
+  set values {}
+  set open {}
+  set tied {}
+  set edits {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    set direction [$bterm getIoType]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "views: pin $name has no net"
+    }
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+
+    # Sum the gate and diffusion areas of the net's cell pins
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $antenna $master $pin]} {
+        error "views: no antenna area for $master $pin on the net of pin $name"
+      }
+      set figure [dict get $antenna $master $pin]
+      if {[dict exists $figure gate]} {
+        set gate [expr {$gate + [dict get $figure gate]}]
+      }
+      if {[dict exists $figure diff]} {
+        set diff [expr {$diff + [dict get $figure diff]}]
+      }
+      if {$direction eq "OUTPUT" && [string match sg13g2_tie* $master]} {
+        lappend tied $name
+      }
+    }
+    if {$direction in {INPUT INOUT} && $gate == 0} {
+      if {$name ni $ignored || [llength [$net getITerms]]} {
+        error "views: input $name reaches no gate"
+      }
+      lappend open $name
+    }
+    if {$direction in {OUTPUT INOUT} && $diff == 0} {
+      error "views: output $name has no driver"
+    }
+
+    # Write the statements in the order of LEF 5.8
+    set lines ""
+    set area [mhd_net_area $net]
+    if {![dict exists $area $pin_layer]} {
+      error "views: pin $name has no metal on $pin_layer"
+    }
+    foreach {type keyword} {ROUTING ANTENNAPARTIALMETALAREA CUT ANTENNAPARTIALCUTAREA} {
+      foreach layer [$tech getLayers] {
+        if {[$layer getType] eq $type && [dict exists $area [$layer getName]]} {
+          set value [expr {[dict get $area [$layer getName]] / $square}]
+          append lines [format "    %s %.4f LAYER %s ;\n" $keyword $value [$layer getName]]
+          dict lappend values $keyword $value
+        }
+      }
+    }
+    if {$diff > 0} {
+      append lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;\n" $diff $pin_layer]
+      dict lappend values ANTENNADIFFAREA $diff
+    }
+    if {$gate > 0} {
+      append lines [format "    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA %.4f LAYER %s ;\n" $gate $pin_layer]
+      dict lappend values ANTENNAGATEAREA $gate
+    }
+    foreach keyword [lsort -unique [regexp -all -inline {ANTENNA[A-Z]+AREA} $lines]] {
+      dict lappend directions $keyword [string tolower $direction]
+    }
+    set header "  PIN $name\n    DIRECTION $direction ;\n    USE SIGNAL ;\n"
+    if {[regexp -all "***=$header" $text] != 1} {
+      error "views: pin $name is not once in the abstract"
+    }
+    lappend edits $header $header$lines
+  }
+  set text [string map $edits $text]
+
+  # Report the figures by kind
+  foreach keyword {ANTENNAGATEAREA ANTENNADIFFAREA ANTENNAPARTIALMETALAREA ANTENNAPARTIALCUTAREA} {
+    set pins [dict get $directions $keyword]
+    set counts {}
+    foreach direction {input output inout} {
+      set count [llength [lsearch -all $pins $direction]]
+      if {$count} {
+        lappend counts "$count ${direction}s"
+      }
+    }
+    set list [dict get $values $keyword]
+    puts [format "views: %s at %s, %d statements, %.4f to %.4f um2" $keyword [join $counts ", "] \
+      [llength $list] [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+  }
+  puts "views: [llength $open] inputs without a sink carry their pin metal alone: [join $open]"
+  set tied [lsort -unique $tied]
+  puts "views: [llength $tied] outputs are tied, with the tie cell's diffusion: [join $tied]"
+
   set stream [open $views/mhd.lef w]
   puts -nonewline $stream $text
   close $stream
   mhd_add_header $views/mhd.lef [join [list \
     "# mhd abstract" \
     "# Written by write_abstract_lef in flow/scripts/views.tcl (make views), commit $commit," \
-    "# with the obstructions cut around the pins."] \n]
+    "# with the obstructions cut around the pins and the antenna areas of each pin's net."] \n]
   puts "views: wrote mhd.lef"
 
   # Netlists, without and with supply ports

@@ -17,19 +17,6 @@ TOPMETAL2 = 134
 TOPVIA2 = 133
 DRAWING, PIN, LABEL = 0, 2, 25
 
-# Density windows and limits of the kit's rules, in percent
-WINDOW_UM = 800.0
-DENSITY_LAYERS = {
-    "Activ": ((1, 0), (1, 22), (25, 65), (35, 55)),
-    "GatPoly": ((5, 0), (5, 22), None, (15, None)),
-    "Metal1": ((8, 0), (8, 22), (25, 75), (35, 60)),
-    "Metal2": ((10, 0), (10, 22), (25, 75), (35, 60)),
-    "Metal3": ((30, 0), (30, 22), (25, 75), (35, 60)),
-    "Metal4": ((50, 0), (50, 22), (25, 75), (35, 60)),
-    "Metal5": ((67, 0), (67, 22), (25, 75), (35, 60)),
-    "TopMetal1": ((126, 0), (126, 22), None, (25, 70)),
-}
-
 failures = 0
 
 
@@ -126,51 +113,6 @@ for net, rects in supply_rects(os.path.join(VIEWS, "mhd.lef")).items():
 others = sorted(name for name in labels if name not in ("VDD", "VSS"))
 if others:
     fail(f"TopMetal1 labels other than the supplies: {others[:5]}")
-
-# Report the densities against the kit's rules
-# The windows are placed as the kit's deck places them on a die of this
-# size, so each lies wholly inside the block and no chip fill around it
-# can help.
-width, height = box.width(), box.height()
-size = round(WINDOW_UM * 1000)
-step = size // 2
-
-
-def origins(length):
-    starts = list(range(0, max(length - size, 0) + 1, step))
-    if starts[-1] + size < length:
-        starts.append(length - size)
-    return starts
-
-
-windows = [kdb.Box(x, y, x + size, y + size) for x in origins(width) for y in origins(height)]
-print(f"check_gds: {len(windows)} windows of {WINDOW_UM:.0f} x {WINDOW_UM:.0f} um")
-print("check_gds: layer      global  windows      window rule  global rule  fill needed")
-short = []
-for name, (drawn, filler, local, overall) in DENSITY_LAYERS.items():
-    shapes = (region(layout, top, *drawn) + region(layout, top, *filler)).merged()
-    overall_pct = 100.0 * shapes.area(box) / box.area()
-    shares = [100.0 * shapes.area(window) / window.area() for window in windows]
-    low, high = min(shares), max(shares)
-    needs = []
-    if local and low < local[0]:
-        needs.append(f"windows under {local[0]}%")
-    if local and high > local[1]:
-        needs.append(f"windows over {local[1]}%")
-    if overall[0] is not None and overall_pct < overall[0]:
-        needs.append(f"global under {overall[0]}%")
-    if overall[1] is not None and overall_pct > overall[1]:
-        needs.append(f"global over {overall[1]}%")
-    window_rule = f"{local[0]}-{local[1]}%" if local else "none"
-    global_rule = f"{overall[0]}-{overall[1]}%" if overall[1] is not None else f"min {overall[0]}%"
-    print(f"check_gds: {name:<10} {overall_pct:5.1f}%  {low:5.1f}-{high:5.1f}%  {window_rule:>11}  {global_rule:>11}  "
-          f"{', '.join(needs) or 'no'}")
-    if needs:
-        short.append(name)
-if short:
-    print(f"check_gds: note: the block alone breaks the kit's density rules on {', '.join(short)}")
-else:
-    print("check_gds: note: the block alone meets the kit's density rules")
 
 if failures:
     print(f"check_gds: {failures} failures")

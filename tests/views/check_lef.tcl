@@ -212,6 +212,144 @@ foreach layer $routing_layers {
   }
 }
 
+# Read the antenna statements of the abstract's pins
+set stream [open $views/mhd.lef]
+set figures {}
+set pin ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^  END (\S+)$} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s*(ANTENNA\S+AREA)\s+(\S+)\s+LAYER\s+(\S+)\s*;$} $line -> keyword value layer]} {
+    dict set figures $pin $keyword $layer $value
+  }
+}
+close $stream
+
+# Gate and diffusion areas of the cell pins, by master and pin
+# A pin with figures on several layers counts its largest, its whole gate.
+proc antenna_areas {path areas} {
+  set stream [open $path]
+  set master ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    regexp {^\s*MACRO\s+(\S+)} $line -> master
+    regexp {^\s*PIN\s+(\S+)} $line -> pin
+    if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+      if {![dict exists $areas $master $pin $kind] || $value > [dict get $areas $master $pin $kind]} {
+        dict set areas $master $pin $kind $value
+      }
+    }
+  }
+  close $stream
+  return $areas
+}
+set areas [antenna_areas $platform_dir/lef/sg13g2_stdcell.lef {}]
+foreach cell [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {![string match sg13g2_* $cell]} {
+    set path $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$cell.lef
+    if {![file exists $path]} {
+      fail "no LEF for $cell at $path"
+      continue
+    }
+    set areas [antenna_areas $path $areas]
+  }
+}
+
+# Compare each signal pin's figures with its net in the database
+# The whole net counts at each pin, so the pin layer carries at least the
+# pin's own metal, and the gate and diffusion areas are the sums over the
+# net's cell pins.
+set faults {metal {} GATE {} DIFF {} model {}}
+set counts {metal 0 GATE 0 DIFF 0 open 0}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  set direction [$bterm getIoType]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set figure [expr {[dict exists $figures $name] ? [dict get $figures $name] : {}}]
+
+  # Metal on the pin layer
+  set pin_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+  set metal [expr {[dict exists $figure ANTENNAPARTIALMETALAREA] ? [dict get $figure ANTENNAPARTIALMETALAREA] : {}}]
+  if {![dict exists $metal $layer] || [dict get $metal $layer] < $pin_area - 1e-4} {
+    dict lappend faults metal "$name ({$metal}, pin [format %.4f $pin_area] on $layer)"
+  } else {
+    dict incr counts metal
+  }
+
+  # Sum the gate and diffusion areas of the net's cell pins
+  set sums {GATE 0.0 DIFF 0.0}
+  set iterms [expr {[$bterm getNet] eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
+  foreach iterm $iterms {
+    set cell [[[$iterm getInst] getMaster] getName]
+    set cell_pin [[$iterm getMTerm] getName]
+    if {![dict exists $areas $cell $cell_pin]} {
+      dict lappend faults GATE "$name (no antenna figure for $cell $cell_pin)"
+      continue
+    }
+    dict for {kind value} [dict get $areas $cell $cell_pin] {
+      dict set sums $kind [expr {[dict get $sums $kind] + $value}]
+    }
+  }
+
+  # Compare them with the abstract
+  # An input that reaches no cell pin at all must give no gate area.
+  foreach kind {GATE DIFF} {
+    set expected [dict get $sums $kind]
+    set keyword ANTENNA${kind}AREA
+    set given [expr {[dict exists $figure $keyword] ? [dict get $figure $keyword] : {}}]
+    set needed [expr {$kind eq "GATE" ? $direction ne "OUTPUT" : $direction ne "INPUT"}]
+    if {$kind eq "GATE" && $needed && [llength $iterms] == 0 && $given eq ""} {
+      dict incr counts open
+    } elseif {$given eq "" && !$needed && $expected == 0} {
+      continue
+    } elseif {[llength $given] != 2 || [lindex $given 0] ne $layer || [lindex $given 1] <= 0
+        || abs([lindex $given 1] - $expected) > 1e-4} {
+      dict lappend faults $kind "$name ({$given}, database [format %.4f $expected] on $layer)"
+    } else {
+      dict incr counts $kind
+    }
+  }
+
+  # Check that OpenROAD read the gate area
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL" || [$mterm hasDefaultAntennaModel] != [dict exists $figure ANTENNAGATEAREA]} {
+    dict lappend faults model $name
+  }
+}
+
+# Report the antenna checks
+set reports {
+  metal {"signal pins carry ANTENNAPARTIALMETALAREA on their pin layer, at least the pin's own metal"
+    "signal pins lack ANTENNAPARTIALMETALAREA on their pin layer or give less than the pin"}
+  GATE {"pins carry ANTENNAGATEAREA equal to the gate area of their net in the database"
+    "pins lack ANTENNAGATEAREA or differ from the gate area of their net"}
+  DIFF {"pins carry ANTENNADIFFAREA equal to the diffusion area of their net in the database"
+    "pins lack ANTENNADIFFAREA or differ from the diffusion area of their net"}
+  model {"pins have an antenna model in OpenROAD exactly where the abstract gives a gate area"
+    "pins have an antenna model in OpenROAD that disagrees with the abstract's gate area"}
+}
+dict for {kind report} $reports {
+  lassign $report good bad
+  set list [dict get $faults $kind]
+  if {[llength $list]} {
+    fail "[llength $list] $bad: [join [lrange $list 0 4] {, }][expr {[llength $list] > 5 ? ", ..." : ""}]"
+  } elseif {$kind eq "model"} {
+    pass "all $good"
+  } else {
+    pass "[dict get $counts $kind] $good"
+  }
+}
+if {[dict get $counts open]} {
+  puts "check_lef: [dict get $counts open] inputs reach no cell pin and give no gate area"
+}
+
 # Place the block in a small top
 set chip [odb::dbChip_create $db $tech views_top]
 set top [odb::dbBlock_create $chip views_top]
