@@ -28,8 +28,9 @@ and routing runs are named where they have been made.
        rises, stream exact); sign-off timing of the stop tree from the port
        register to bin 2's clock-gate enable, which is timed against the
        gate's early clock: -0.52 ns on eco-01 (signoff-02), +0.517 ns on
-       eco-03 (signoff-03) and +0.103 ns in the run of record
-       (signoff-05), the worst setup endpoint of the block. The
+       eco-03 (signoff-03) and +0.103 ns in the runs of record signoff-05
+       and signoff-06 (release 1.0), the worst setup endpoint of the
+       block. The
        structure of the stop tree and the clock gates is the plan's; the
        fix is in the flow (correlate-01, route-05).
    * - R2

@@ -68,7 +68,7 @@ about 0.27 ns at slow and 0.08 ns at fast.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay (ns, views of signoff-05)
+   * - Insertion delay (ns, views of signoff-06)
      - slow
      - fast
    * - ``clk``, earliest to latest sink
@@ -146,6 +146,76 @@ block's own drop is 0.17% (2.1 mV) at 90 mW, which leaves 2.8% of the
 specification's 3% per rail to the chip grid. A sparser grid raises the
 block's share.
 
+Layout density
+--------------
+
+The kit's density rules are met in each 800 um window of the block, but its
+global minimums hold for a whole chip and are judged there, after the chip's
+fill and its TopMetal2 grid. The block's GDS carries metal fill on Metal1 to
+TopMetal1 (datatype 22), because the chip's fill cannot reach under the
+block's obstructions. Your fill around the block, and your TopMetal2 over it,
+must bring Activ, Metal2 and Metal3 up to their global 35% and TopMetal2 up
+to its 25% over the chip. TopMetal2 over the whole block is free for the chip.
+
+The GDS stage measures each layer over the die and in the kit's 800 um
+windows, placed half a window apart inside the block, and writes
+``reports/density.rpt``. The figures below are for your planning. No
+project script judges them.
+
+.. list-table:: Layer density of the filled GDS (run signoff-06)
+   :header-rows: 1
+
+   * - Layer
+     - Die
+     - Lowest window
+     - Window rule
+     - Chip rule
+   * - Activ
+     - 32.9%
+     - 32.6%
+     - 25 to 65%
+     - 35 to 55%
+   * - GatPoly
+     - 17.4%
+     - 16.9%
+     - none
+     - at least 15%
+   * - Metal1
+     - 40.6%
+     - 39.8%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal2
+     - 28.4%
+     - 26.3%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal3
+     - 29.9%
+     - 27.7%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal4
+     - 40.9%
+     - 38.1%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal5
+     - 44.1%
+     - 34.7%
+     - 25 to 75%
+     - 35 to 60%
+   * - TopMetal1
+     - 33.8%
+     - 31.2%
+     - none
+     - 25 to 70%
+   * - TopMetal2
+     - 0.0%
+     - 0.0%
+     - none
+     - 25 to 70%
+
 What the chip must guarantee
 ----------------------------
 
@@ -175,12 +245,26 @@ forward-metric store of bin b.
 What the views leave out
 ------------------------
 
-- The LEF has no antenna figures. Nets that cross the block's edge should
-  get a diode at the chip's side of each input pin.
+- The LEF gives antenna figures at every signal pin, from the routed block
+  and the kit's cell and SRAM LEFs. Each input carries ``ANTENNAMODEL
+  OXIDE1`` and ``ANTENNAGATEAREA``, the gate area of the cell and SRAM inputs
+  on its net. Each output carries ``ANTENNADIFFAREA``, the diffusion area of
+  its driver and of any ``sg13g2_antennanp`` diode on the net, and inputs
+  with a diode inside carry it as well. Every pin gives
+  ``ANTENNAPARTIALMETALAREA`` for each metal layer and
+  ``ANTENNAPARTIALCUTAREA`` for each via layer of its whole net inside the
+  block. The metal area is the sum of the routed segments (end extensions
+  included), the via pads and the pin shapes, with overlaps counted twice,
+  so the figures are slightly high. A net that reaches several ports counts
+  in full at each of them. The 22 inputs that the design ignores
+  (``apb_addr[1:0]``, ``apb_wdata[31:16]`` and the four pad bits of
+  ``s_axis_tdata``) carry only their pin metal. The LEF gives no
+  ``ANTENNAMAXAREACAR``, ``ANTENNAMAXCUTCAR``, side areas or OXIDE2 models.
 - The timing models carry no on-chip variation, take no slew at the clock
   pins into account and are written for mode func only. Time shift mode with
   the netlist, the SPEF and ``mhd_shift.sdc``.
 - With ideal clocks at the top, time one corner a session, since a session
   with both models loaded takes the slow clock tree delay at fast.
-- The GDS carries metal fill for the kit's windowed density rules. Its
-  fill keeps 1.0 um from other shapes and none from the outline.
+- The GDS carries metal fill for the kit's windowed density rules, but no
+  Activ or GatPoly fill. The fill keeps 0.5 um from other shapes on Metal1
+  to Metal5 and 4.9 um on TopMetal1, and none from the outline.

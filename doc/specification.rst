@@ -543,6 +543,14 @@ Sign-off adds coverage, mutants, gate-level simulation, equivalence and the
 physical checks, and two planted faults show that the bench catches a held
 word with a reset and a sequencer without the 32-cycle minimum.
 
+A release is signed off by ``make signoff`` from a clean checkout, followed
+by ``signoff run signoff/mhd.toml --release`` on its build, and only the
+verdict SIGNOFF PASS counts. The DRC is the kit's deck as sign-off runs it for
+a block. The kit's global density minimums hold for a whole chip and are
+judged there, after the chip's fill and its TopMetal2 grid (integration
+notes, Layout density). Release 1.0 is commit 722c508, whose run of record
+signoff-06 ended in SIGNOFF PASS.
+
 Three drawn mutants survive the bench, and no test at the ports can show
 them, for the reasons below. A fourth, which lets the status word reload
 while its request is low, fails only the register file's assertion, which

@@ -22,3 +22,4 @@ signoff-03,sign-off (whole run on eco-03; crossings failed),0.517,0.00,0.032,14.
 fill-02,DRC with the density rules on the fill of eco-03,0.517,0.00,0.032,14.25,not run,4 global density rules,not kept,not kept,not kept
 signoff-04,make signoff from a clean checkout of 565a8d8,0.105,0.00,0.014,14.22,0,0 (4 global density rules),741329,1077125,42485
 signoff-05,make signoff from a clean checkout of c1501ba,0.103,0.00,0.012,14.21,0,0 (4 global density rules pending),741367,1077163,42487
+signoff-06,make signoff from a clean checkout of 722c508 (release 1.0; --release SIGNOFF PASS),0.103,0.00,0.012,14.21,0,0,741367,1077163,42487
