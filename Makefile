@@ -174,7 +174,13 @@ signoff:
 	signoff run signoff/mhd.toml -j 8 --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
+
+# Clock tree figures of the ECO database against release 1.1's targets
+.PHONY: clock-report
+clock-report: eco
+	$(OPENROAD) flow/scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 # Checks
 early: place

@@ -10,6 +10,6 @@
 # the Liberty limit pass it once routed.
 set_max_transition 1.0 [current_design]
 
-# Clock slew at most 0.22 ns at slow, the slow-corner equivalent of the
-# sign-off limit of 150 ps at typical on every register clock pin.
-set_max_transition -clock_path 0.22 [all_clocks]
+# Clock slew at most 0.19 ns at slow, under the slow-corner equivalent of
+# the sign-off limit of 150 ps at typical on every register clock pin.
+set_max_transition -clock_path 0.19 [all_clocks]

@@ -137,6 +137,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from a pclk register to a clk register"
 
+# Release 1.1's power targets, at typical on the workload
+[[goal]]
+figure = "clock_power_mw"
+max = 20
+
+[[goal]]
+figure = "power_mw"
+max = 82
+
 # Hand-off views, committed and written again by make views
 [[rebuilt]]
 committed = "views/mhd.lef"

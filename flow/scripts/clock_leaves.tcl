@@ -1,11 +1,13 @@
 # Clock leaf slew
 
 # Mend clock leaves whose sinks see more slew than the target
-# Each clock net with a register clock pin over the target gets its driver
-# upsized from sg13g2_buf_8 to sg13g2_buf_16 where that is the driver, and
-# otherwise a new sg13g2_buf_8 at the centroid of the pins over the target.
+# Each clock net with a register clock pin over the target gets its buffer
+# driver one size up, and where that is already sg13g2_buf_16, not a buffer,
+# or resizing is off, a new sg13g2_buf_8 at the centroid of the pins over the
+# target. Resizing is off inside an incremental global route, where a resized
+# cell leaves the router's parasitics inconsistent (EST-0104).
 # Returns the number of nets changed; the caller legalizes.
-proc mhd_fix_clock_leaves {target prefix} {
+proc mhd_fix_clock_leaves {target prefix {resize 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set over [dict create]
@@ -19,9 +21,11 @@ proc mhd_fix_clock_leaves {target prefix} {
     set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     set driver [$net getFirstOutput]
     set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-    if {$master eq "sg13g2_buf_8"} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-      puts "clock leaf: [[$driver getInst] getName] to sg13g2_buf_16 for [llength $pins] pins over $target ns on $net_name"
+    set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    if {$resize && [dict exists $larger $master]} {
+      set next [dict get $larger $master]
+      replace_cell [get_cells [[$driver getInst] getName]] $next
+      puts "clock leaf: [[$driver getInst] getName] to $next for [llength $pins] pins over $target ns on $net_name"
     } else {
       set x 0.0
       set y 0.0
@@ -53,4 +57,232 @@ proc mhd_worst_clock_slew {} {
     }
   }
   return [list $worst $where]
+}
+
+# Nets of a clock that drive its registers and no other clock buffer, with
+# their register clock pins
+proc mhd_clock_leaves {clock} {
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } elseif {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} {
+        incr buffers
+      }
+    }
+    if {[llength $pins] && !$buffers && [dict exists $registers [get_full_name [lindex $pins 0]]]} {
+      lappend leaves [list [$driver getInst] $pins]
+    }
+  }
+  return $leaves
+}
+
+# Latest arrival and worst slew at the slow corner over a list of pins
+proc mhd_pins_timing {pins} {
+  set late 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list $late $slew]
+}
+
+# Size each leaf driver for its load and arrival
+# Every leaf driver tries each size, and keeps the one that brings its
+# registers' latest arrival nearest the median leaf while their slew stays
+# within the limit. A smaller driver loads its parent less, so on a long parent
+# net it can be the faster one. Returns {resized leaves median}.
+proc mhd_size_clock_leaves {clock slew_limit sizes} {
+  set leaves [mhd_clock_leaves $clock]
+  set arrivals [lmap leaf $leaves {lindex [mhd_pins_timing [lindex $leaf 1]] 0}]
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set resized 0
+  foreach leaf $leaves {
+    lassign $leaf inst pins
+    set original [[$inst getMaster] getName]
+    lassign [mhd_pins_timing $pins] late slew
+    set best $original
+    set best_error [expr {$slew <= $slew_limit ? abs($late - $median) : 1e9}]
+    foreach size $sizes {
+      if {$size eq $original} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $size
+      lassign [mhd_pins_timing $pins] late slew
+      if {$slew <= $slew_limit && abs($late - $median) < $best_error - 0.005} {
+        set best $size
+        set best_error [expr {abs($late - $median)}]
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $best
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  return [list $resized [llength $leaves] $median]
+}
+
+# Delay register clock pins that arrive before a floor
+# The pins of each net that arrive before the floor, where leaf sizing could
+# not bring them up, get a buffer of their own at their centroid, and a second
+# round takes the pins that are still early. Returns the number of buffers.
+proc mhd_delay_early_clock_pins {clock floor cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 0} {$round < 2} {incr round} {
+    set early [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[get_property $pin arrival_max_rise] < $floor} {
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+      }
+    }
+    dict for {net_name pins} $early {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set x [expr {$x + [lindex [$inst getLocation] 0]}]
+        set y [expr {$y + [lindex [$inst getLocation] 1]}]
+      }
+      insert_buffer -load_pins $pins -buffer_cell $cell \
+        -location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      puts "clock pins: ${prefix}_$inserted delays [llength $pins] pins under $floor ns on $net_name"
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  return $inserted
+}
+
+# Give registers on tree nets a leaf driver of their own
+# The tree builder hangs some registers straight on nets that also drive tree
+# buffers. Such a net is as long as its branch, and its registers skip the
+# levels below. The registers of each such net get an sg13g2_buf_4 at their
+# centroid, which the leaf sizing then sizes. Returns the number of buffers.
+proc mhd_isolate_tree_registers {clock prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {![[[$db_pin getInst] getMaster] isBlock]} {
+      dict lappend registers [$db_pin getNet] $pin
+    }
+  }
+  set inserted 0
+  dict for {net pins} $registers {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]] \
+      -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+    incr inserted
+  }
+  estimate_parasitics -placement
+  return $inserted
+}
+
+# Split leaves whose registers spread too wide
+# The tree builder's clusters sometimes exceed their diameter, and a leaf net
+# over eight registers then runs to 300 um. Each leaf whose registers span
+# more than the limit (half perimeter) gets a second driver of the same size
+# on the same parent net, and the registers are halved along the wider side,
+# each half with its driver at its centroid. A parent that already drives
+# eight loads is left alone. Returns the number of leaves split.
+proc mhd_split_wide_leaves {clock limit prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach leaf [mhd_clock_leaves $clock] {
+    lassign $leaf inst pins
+    set points {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit * $dbu || [llength $points] < 2} {
+      continue
+    }
+    set parent [[$inst findITerm A] getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      continue
+    }
+
+    # Halve the registers along the wider side
+    set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lrange $points 0 [expr {$half - 1}]]
+    set second [lrange $points $half end]
+
+    # Drive the second half from a copy of the driver
+    set copy [odb::dbInst_create $block [$inst getMaster] ${prefix}_$split]
+    set net [odb::dbNet_create $block ${prefix}_net_$split]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $net
+    foreach point $second {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach {driver group} [list $inst $first $copy $second] {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+    }
+    puts [format "clock leaves: %s split, %d registers over %.0f um" [$inst getName] [llength $points] \
+      [expr {double($width + $height) / $dbu}]]
+    incr split
+  }
+  return $split
 }

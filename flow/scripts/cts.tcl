@@ -22,6 +22,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held out of the tree"
+set sram_nets {}
+
+set dbu [$block getDbUnitsPerMicron]
+
+# Lift the partial blockage beside the store column while the tree is built
+# The tree builder merges every blockage that touches a macro into one
+# rectangle around both. The strip touches all three stores, so the whole
+# store column with its bands counted as blocked, and the builder moved every
+# buffer that it wanted in a band out to the column's edges.
+set partial {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Build the trees for clk and pclk
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters take at
@@ -31,18 +48,38 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 300 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets
 
-# Hang each SRAM clock pin on the root net of its gate's branch
-# The gate itself is too weak for the macro pins, so the first tree buffer
-# drives them, still about 1 ns ahead of the branch's registers.
-foreach {iterm net} $sram_clocks {
-  set root_net $net
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
-      set root_net [[[$load getInst] findITerm X] getNet]
-    }
-  }
-  $iterm connect $root_net
+foreach blockage $partial {
+  lassign $blockage x_min y_min x_max y_max density
+  [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max] setMaxDensity $density
 }
+
+# Give each SRAM's clock pins a buffer of their own beside their gate
+# The gate is too weak for the macro pins and their wire. A buffer next to the
+# gate keeps them one stage below it, while the gate's registers sit four to
+# five stages below it, and leaves the gate's own net short.
+set sram_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_buffers 0
+foreach {iterm net} $sram_clocks {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {![dict exists $sram_nets $name]} {
+    set buffer [odb::dbInst_create $block $sram_master clksram_$sram_buffers]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $buffer setLocation $x [expr {$y + 4 * [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set sram_net [odb::dbNet_create $block clksram_net_$sram_buffers]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm X] connect $sram_net
+    dict set sram_nets $name $sram_net
+    incr sram_buffers
+  }
+  $iterm connect [dict get $sram_nets $name]
+}
+puts "cts: $sram_buffers SRAM clock buffers"
+
+# Legalize the tree, so that the balancing below sees final positions
+detailed_placement
 
 # Time with the built tree
 # The constraints are read again so that the port budgets count from the
@@ -51,10 +88,29 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/mhd_flow.sdc
 estimate_parasitics -placement
 
+# Give the registers on clk tree nets leaf drivers of their own
+puts "cts: [mhd_isolate_tree_registers clk clkisolate] clk registers' nets split from tree nets"
+
+# Split clk leaves whose registers span more than 150 um
+# A leaf over eight registers that span 150 um routes to about 200 um.
+puts "cts: [mhd_split_wide_leaves clk 150 clksplitleaf] wide clk leaves split"
+detailed_placement
+estimate_parasitics -placement
+
+# Size the clk leaf drivers for their loads and arrivals
+# The leaves keep 0.15 ns at slow, under the flow's clock-pin target of
+# 0.19 ns, for the routed wires.
+lassign [mhd_size_clock_leaves clk 0.15 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] resized leaves median
+puts "cts: $resized of $leaves clk leaf drivers resized toward the median late arrival of $median ns"
+estimate_parasitics -placement
+
+# Delay the clk registers that arrive over 0.1 ns before the median leaf
+set early [mhd_delay_early_clock_pins clk [expr {$median - 0.1}] sg13g2_buf_2 clkearly]
+puts "cts: $early buffers delay early clk registers"
+
 # Delay pclk to the core clock's mean arrival
 # The tester drives both clocks in phase in scan shift, where the paths
 # between the register file and the core are timed as synchronous ones.
-set dbu [$block getDbUnitsPerMicron]
 set pclk_pin [[$block findBTerm pclk] getBBox]
 set delays 0
 foreach {cell step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_8 0.05} {
@@ -108,9 +164,9 @@ estimate_parasitics -placement
 
 # Mend long leaves
 # Sign-off holds every register clock pin to 150 ps at typical; the flow holds
-# them to 0.22 ns at slow (the flow targets).
+# them to 0.19 ns at slow (the flow targets).
 puts "cts: worst clock-pin slew at slow before leaf repair [mhd_worst_clock_slew]"
-set leaves [mhd_fix_clock_leaves 0.22 clkleaf]
+set leaves [mhd_fix_clock_leaves 0.19 clkleaf]
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_clock_slew]"
@@ -123,6 +179,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
+# Hold keeps 0.05 ns here, since the routing stage repairs hold again on the
+# global routes with 0.1 ns and the ECO on the extraction.
 proc count_hold_buffers {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -138,7 +196,7 @@ report_checks -path_delay max -scenes slow -through [get_pins g_bin*.u_bin/u_clo
 repair_timing -setup -skip_last_gasp -setup_margin 0.05
 report_checks -path_delay max -scenes slow -through [get_pins g_bin*.u_bin/u_clock_gate/u_gate/GATE] \
   -fields {fanout capacitance slew}
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.05
 puts "cts: [count_hold_buffers] hold buffers"
 
 # Legalize and connect the new cells

@@ -144,7 +144,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 legalize_changed [changed_cells 0]
 
 # Mend clock leaves that read over the target once extracted
-set leaves [mhd_fix_clock_leaves 0.22 ecoleaf]
+set leaves [mhd_fix_clock_leaves 0.19 ecoleaf]
 puts "eco: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_clock_slew]"
 
 # Buffer each load whose own Liberty slew limit is under the flow's target

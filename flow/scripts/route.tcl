@@ -57,7 +57,7 @@ report_worst_slack -min
 global_route -start_incremental
 puts "route: worst clock-pin slew at slow on the global routes [mhd_worst_clock_slew]"
 detailed_placement
-set leaves [mhd_fix_clock_leaves 0.22 grtleaf]
+set leaves [mhd_fix_clock_leaves 0.19 grtleaf 0]
 puts "route: $leaves clock leaves mended"
 repair_design -slew_margin 10 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
