@@ -4,7 +4,8 @@ Design review
 The plan was read against the customer's requirements by readers who had no
 part in it, and each fault they could show with a concrete case is listed
 here with its fix and the test or run that covers it. R1 to R11 come from the
-first review, S1 and S2 from a second one. Every bench run named below passes
+first review, S1 and S2 from a second one, and C1 to C8 from a reading of
+the clock-tree plan of release 1.1 (specification, Clock tree). Every bench run named below passes
 on the design as it stands, in the CI run of each landing; the clock-tree
 and routing runs are named where they have been made.
 
@@ -30,7 +31,8 @@ and routing runs are named where they have been made.
        gate's early clock: -0.52 ns on eco-01 (signoff-02), +0.517 ns on
        eco-03 (signoff-03) and +0.103 ns in the runs of record signoff-05
        and signoff-06 (release 1.0), the worst setup endpoint of the
-       block. The
+       block. With release 1.1's tree it is no longer the worst: that is
+       an ACS path of bin 2 at +0.754 ns (signoff-07). The
        structure of the stop tree and the clock gates is the plan's; the
        fix is in the flow (correlate-01, route-05).
    * - R2
@@ -102,7 +104,12 @@ and routing runs are named where they have been made.
        0.24 ns behind it. cts-03 needed 371 of its 1,453 hold buffers at
        SRAM inputs, mostly BIST and address pins. The fix holds only in part;
        hold at the SRAM pins is met with those buffers (worst 0.023 ns at
-       slow on route-05, 0.034 ns after the ECO's hold repair).
+       slow on route-05, 0.034 ns after the ECO's hold repair). In release
+       1.1 each SRAM hangs on a buffer beside its gate: the metric stores'
+       clock pins arrive at 1.11 to 1.37 ns at slow (late arrival), 0.34 to
+       0.60 ns ahead of the registers' mean (1.71 ns), the sample buffers'
+       at 1.78 ns, and the worst hold of the block, +0.026 ns at slow, is an
+       SRAM address pin (signoff-07).
    * - R10
      - BIST entry and exit broke the macros' rule on accesses around a change
        of ``A_BIST_EN``.
@@ -140,3 +147,71 @@ and routing runs are named where they have been made.
        register file's assertions that a held word never moves while it can
        be copied; the sign-off fault ``config_hold_reset``, which gives the
        word a reset and fails ``reset_apb``; the sign-off crossings check.
+   * - C1
+     - The tree builder moves the clock gates: bin 2's gate ends on store 2's
+       north edge, 340 um from its enable logic, whose nand2_1 then drives
+       0.07 pF at 0.63 ns of slew into the block's worst setup endpoint.
+     - serious
+     - The gates stay where the builder puts them, since holding them
+       spread the arrivals over 2.2 ns at global route (cts-06);
+       the enable path is repaired for setup at the tree, and its budget is
+       in the specification (Clock tree).
+     - the tree stage's report through each gate's GATE pin; sign-off
+       setup at slow in the run of record (signoff-07).
+   * - C2
+     - The enable paths have no stated budget, and delaying early
+       registers could delay the stop register's clock and shorten them.
+     - serious
+     - Budget stated (5.7 ns at slow from the launching clock). The stop
+       register takes part in the leaf sizing and the early-register step
+       like any other, and sign-off times every enable.
+     - sign-off setup at slow through every gate's enable (signoff-07).
+   * - C3
+     - In scan shift pclk is aligned with clk at slow only, and two
+       pclk-to-clk synchronizer paths miss hold at fast on a trial tree.
+     - serious
+     - pclk's delay is kept; the ECO repairs hold on the extraction, and
+       sign-off times mode shift at both corners.
+     - sign-off hold in mode shift at slow and fast (signoff-07).
+   * - C4
+     - The flow's clock-slew target of 0.22 ns at slow is 169 ps at typical
+       by the specification's own ratio, over the 150 ps limit.
+     - serious
+     - Target 0.19 ns at slow (Flow targets and correlation); leaves are
+       sized for 0.15 ns.
+     - sign-off's clock slew at typical (signoff-07).
+   * - C5
+     - Restoring the partial blockage only after the balancing lets the
+       legalizer move the balanced buffers by up to 47 um.
+     - minor
+     - The blockage is restored and the tree legalized before any
+       leaf step.
+     - the clock report on the extraction (spread after the last
+       legalization, signoff-07).
+   * - C6
+     - The micro-architecture and the clock-tree plan disagree on the
+       SRAM clock lead (1.0 against 0.6 ns), and the lead's cost to SRAM
+       setup is not counted.
+     - minor
+     - Micro-architecture corrected to one buffer below the gate, with
+       delay cells for the rest of the hold; the lead's setup cost is in
+       the aim's reason.
+     - sign-off hold and setup at the SRAM pins, both corners
+       (signoff-07).
+   * - C7
+     - The early-register step delays whole leaves, chains buffers and
+       checks no slew.
+     - minor
+     - Registers on tree nets get leaves of their own before the sizing,
+       so the early step takes only the few registers left, and the leaf
+       mends after the tree, on the global routes and on the extraction
+       check clock-pin slew.
+     - the clock report and sign-off's clock slew (signoff-07).
+   * - C8
+     - The spread aim leaves out the flop's hold time and the derate, and
+       the hold-cell and power aims are past figures; clock power is
+       checked nowhere.
+     - note
+     - Reasons given in the specification (Clock tree); both power bounds
+       are goals of the sign-off configuration, on sign-off's own figures.
+     - sign-off's goals check (signoff-07).

@@ -68,21 +68,27 @@ about 0.27 ns at slow and 0.08 ns at fast.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay (ns, views of signoff-06)
+   * - Insertion delay (ns, views of signoff-07)
      - slow
      - fast
    * - ``clk``, earliest to latest sink
-     - 1.044 to 2.169
-     - 0.468 to 0.984
+     - 0.754 to 1.636
+     - 0.348 to 0.780
    * - ``clk``, mean of its 5,428 registers
-     - 1.807
-     - 0.818
+     - 1.450
+     - 0.664
    * - ``pclk``, earliest to latest sink
-     - 2.352 to 2.375
-     - 0.999 to 1.014
+     - 1.847 to 1.941
+     - 0.783 to 0.825
    * - ``pclk``, mean of its 133 registers
-     - 2.364
-     - 1.007
+     - 1.865
+     - 0.795
+
+In scan shift the tester drives both clock pins in phase. With the
+``sg13g2_buf_4`` at each pin, sign-off reads the registers' mean arrival at
+slow as 1.706 ns on ``clk`` and 1.902 ns on ``pclk``, and mode shift meets
+hold with 0.021 ns at worst (run signoff-07). A skew between the two pins at
+the chip comes on top of that.
 
 Resets
 ------
@@ -142,8 +148,8 @@ must cross the straps and drop TopVia2 onto them. The block's static drop
 was analysed with the supply fed only where horizontal TopMetal2 straps,
 10 um wide, VDD and VSS alternating every 50 um, cross those straps, starting
 25 um (VDD) and 75 um (VSS) above the die's south edge. With that grid the
-block's own drop is 0.17% (2.1 mV) at 90 mW, which leaves 2.8% of the
-specification's 3% per rail to the chip grid. A sparser grid raises the
+block's own drop is 0.09% (1.0 mV) at 79.7 mW (run signoff-07), which leaves
+2.9% of the specification's 3% per rail to the chip grid. A sparser grid raises the
 block's share.
 
 Layout density
@@ -162,7 +168,7 @@ windows, placed half a window apart inside the block, and writes
 ``reports/density.rpt``. The figures below are for your planning. No
 project script judges them.
 
-.. list-table:: Layer density of the filled GDS (run signoff-06)
+.. list-table:: Layer density of the filled GDS (run signoff-07)
    :header-rows: 1
 
    * - Layer
@@ -171,43 +177,43 @@ project script judges them.
      - Window rule
      - Chip rule
    * - Activ
-     - 32.9%
-     - 32.6%
+     - 32.3%
+     - 32.0%
      - 25 to 65%
      - 35 to 55%
    * - GatPoly
      - 17.4%
-     - 16.9%
+     - 16.8%
      - none
      - at least 15%
    * - Metal1
-     - 40.6%
-     - 39.8%
+     - 40.7%
+     - 39.9%
      - 25 to 75%
      - 35 to 60%
    * - Metal2
-     - 28.4%
-     - 26.3%
+     - 28.6%
+     - 26.5%
      - 25 to 75%
      - 35 to 60%
    * - Metal3
-     - 29.9%
-     - 27.7%
+     - 30.3%
+     - 28.0%
      - 25 to 75%
      - 35 to 60%
    * - Metal4
-     - 40.9%
-     - 38.1%
+     - 41.8%
+     - 39.4%
      - 25 to 75%
      - 35 to 60%
    * - Metal5
-     - 44.1%
-     - 34.7%
+     - 45.2%
+     - 36.5%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 33.8%
-     - 31.2%
+     - 35.1%
+     - 33.5%
      - none
      - 25 to 70%
    * - TopMetal2

@@ -458,9 +458,11 @@ Each bin registers the broadcast bus and the BIST bus at its input, so that
 both are planned trees from one register to one register a bin. The stop tree
 has no register at the bins. Every A_DOUT bit of a macro goes straight into a
 capture register placed at its pin, with no logic in between, since the read
-takes 5.2 ns at the slow corner. Each SRAM's clock pin hangs directly at its
-clock gate's output, about 1.0 ns ahead of the registers of its branch, which
-meets the SRAM input hold times (up to 1.05 ns at slow) without delay cells.
+takes 5.2 ns at the slow corner. Each SRAM's clock pins hang one buffer below
+its clock gate, ahead of the registers of its branch, which sit four to five
+buffers below it. The lead covers most of the SRAM input hold times (up to
+1.05 ns at slow), and delay cells cover the rest (Floorplan and budgets,
+Clock tree).
 The functional ``A_BM`` and ``A_DLY`` are tied high.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``mhd_clock_gate``, test enable
@@ -549,7 +551,8 @@ verdict SIGNOFF PASS counts. The DRC is the kit's deck as sign-off runs it for
 a block. The kit's global density minimums hold for a whole chip and are
 judged there, after the chip's fill and its TopMetal2 grid (integration
 notes, Layout density). Release 1.0 is commit 722c508, whose run of record
-signoff-06 ended in SIGNOFF PASS.
+signoff-06 ended in SIGNOFF PASS, and release 1.1 is commit 89a069e, with
+run of record signoff-07.
 
 Three drawn mutants survive the bench, and no test at the ports can show
 them, for the reasons below. A fourth, which lets the status word reload
@@ -775,54 +778,136 @@ the synthesized netlist is removed.
 Clock tree
 ~~~~~~~~~~
 
-clk gets a trunk to the five clock gates and the 851 ungated registers, with
-a subtree below each gate, and pclk gets a tree of its own. Leaf clusters
-take at most eight registers, because the kit's fanout limit of 8 applies to
-clock nets too. Repeaters are placed every 300 um, with ``sg13g2_buf_8`` and
-``sg13g2_buf_16``. At 100 um and with ``sg13g2_buf_16`` alone, the bins'
-branches came out eleven buffers deep and the mean register saw 3.1 ns
-(run cts-01).
+clk enters at the south edge, west of the store column. The tree builder
+builds a top-level tree from the port to the five clock gates and to the
+root of the 851 ungated registers, and a tree below each gate. Each bin's
+registers lie in the band under its store, about 930 of its 1,515, and in
+the west and east columns on the band's side of the die. The sample
+buffers' gates sit with their 16 registers each in the channel between the
+sample buffers. pclk gets a tree of its own.
+
+Leaf clusters take at most eight registers, because the kit's fanout limit of
+8 applies to clock nets too, and repeaters are placed every 300 um with
+``sg13g2_buf_8`` and ``sg13g2_buf_16``. At 100 um and with ``sg13g2_buf_16``
+alone, the bins' branches came out eleven buffers deep and the mean register
+saw 3.1 ns (run cts-01).
+
+The tree builder moves any buffer that it wants on a blockage to the
+blockage's edge, and it merges every blockage that touches a macro into one
+rectangle around both. The partial blockage west of the store column
+touches all three stores, so the whole column with its bands counted as
+blocked, and release 1.0's leaves stood in two columns along its edges (run
+cts-06). The flow therefore lifts that blockage while the tree is built and
+restores it before the tree is legalized.
+
+The tree builder also places the clock gates, at points of its top-level
+tree. Bin 2's gate comes out on store 2's north edge, across the store from
+its registers and 340 um from its enable logic. Holding the gates where
+placement put them left the branches' median arrivals 0.3 ns apart at the
+tree and spread the arrivals over 2.2 ns at global route, because a gate's
+tree then runs across a store (run cts-06), so the gates stay where the
+builder puts them. Their enable paths are timed against the gates' early
+clocks: with the gate's clock about 1.0 ns ahead of its registers, an enable
+has 7.27 - 0.22 - 0.38 - 1.0 = 5.7 ns at slow from the clock of the register
+that launches it.
+
+Clocks are routed on Metal2 to Metal5. Over a store Metal2 is the macro's,
+Metal4 is kept clear and Metal5 runs east to west, so a clock net that
+crosses a store northward detours round its end, which placement parasitics
+do not show. A trial that routed clocks up to TopMetal1, and also balanced
+the gates' branches and moved late leaves on placement parasitics, spread the
+extracted arrivals over 0.40 ns, against 0.25 ns without those three steps
+(run cts-07). The flow keeps none of them.
+
+After the tree the flow shapes its leaves, each step judged on the slow
+corner's late arrival with placement parasitics:
+
+#. Registers that hang straight on a net that also drives tree buffers get
+   an ``sg13g2_buf_4`` of their own at their centroid. Such a net is as long
+   as its branch, and the registers on it skip the levels below.
+#. A leaf whose registers span more than 150 um (half perimeter) gets a
+   second driver of the same size on the same parent, unless the parent
+   already drives eight loads, and its registers are halved along the wider
+   side. The tree builder's clusters sometimes exceed their 100 um diameter,
+   and such a leaf routed to over 300 um.
+#. Each leaf driver tries ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and keeps
+   the size that brings its registers' latest arrival nearest the median
+   leaf, with their clock-pin slew within 0.15 ns. A small driver also loads
+   its parent less, so on a long parent net it is often the faster one.
+#. Registers still more than 0.1 ns before the median get an
+   ``sg13g2_buf_2`` of their own.
 
 The SRAM clock pins are disconnected while the tree is built, so that the
-tree builder does not balance them with the registers, and are then
-connected to the output of the first buffer below their gate. The gate alone
-gave the macro pins a slew of 0.86 ns at the slow corner.
+tree builder does not balance them with the registers. Each macro then gets
+an ``sg13g2_buf_8`` of its own next to its gate, which drives both of its
+clock pins over the wire to the macro. The gate alone gave the macro pins a
+slew of 0.86 ns at slow, and a buffer placed at the macro made the gate's
+own net long and its branch 0.2 ns later.
 
 The tester drives clk and pclk in phase in scan shift, and the kit's scan
 registers keep their D-pin checks in shift mode. pclk is therefore delayed
 at its port, by ``sg13g2_dlygate4sd3_1`` and then ``sg13g2_buf_8`` cells,
-until its mean register arrival lies within 0.05 ns of clk's. After the tree
-the constraints are read again, so that the port budgets count from the
-registers' mean arrival, and setup and hold are repaired at both corners
-with margins of 0.05 ns and 0.15 ns.
+until its mean register arrival lies within 0.05 ns of clk's at slow on
+placement parasitics. Once extracted the two part further (1.706 ns on clk
+and 1.902 ns on pclk at slow in signoff-07), and sign-off times the paths
+between them in mode shift at both corners.
+After the tree the constraints are read again, so that the port budgets count
+from the registers' mean arrival. Setup is repaired with a margin of 0.05 ns
+and hold with 0.05 ns, since the routing stage repairs hold again on the
+global routes with 0.1 ns and the ECO on the extraction.
+
+The tree aims at the figures below, at slow on the extracted block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run cts-03, placement parasitics)
-     - Slow
-     - Fast
-   * - clk register arrival
-     - 1.98 to 2.95 ns, mean 2.36 ns
-     - 0.95 to 1.74 ns, mean 1.25 ns
-   * - pclk register arrival
-     - 2.30 to 2.39 ns, mean 2.34 ns
-     - 0.98 to 1.06 ns, mean 1.03 ns
-   * - metric-store SRAM clock pins
-     - 1.55 to 1.69 ns
-     -
-   * - sample-buffer SRAM clock pins
-     - 2.42 ns
-     -
-   * - hold buffers
-     - 1,453, of which 371 drive SRAM inputs
-     -
+   * - Figure
+     - Aim
+     - Reason
+   * - clk register arrival spread
+     - at most 0.25 ns
+     - At fast a register's clock-to-output is 0.13 ns, its hold time about
+       -0.09 ns and the hold uncertainty 0.05 ns, so a direct
+       register-to-register path tolerates about 0.15 ns of skew less the
+       derate on the clock paths that the two do not share. Fast delays are
+       about 0.43 of slow ones (mean clk arrival 0.90 against 2.08 ns in
+       signoff-06), and 0.25 ns at slow is 0.11 ns at fast. Only pairs at
+       the ends of the spread then need hold cells.
+   * - clk insertion delay, mean register
+     - at most 2.1 ns
+     - The 5% derate applies to the part of two clock paths that they do
+       not share, and the gates' enables lose the lead of their gate's
+       clock. A shorter tree leaves less of both.
+   * - clk leaf net, routed length
+     - at most 250 um
+     - A ``sg13g2_buf_4`` drives eight registers (24 fF) and 250 um of wire
+       (about 50 fF) within the 0.15 ns leaf slew at slow.
+   * - clock-pin slew
+     - 0.19 ns at slow
+     - the flow target under sign-off's 150 ps at typical (Flow targets and
+       correlation)
+   * - metric-store clock lead
+     - as much as the branch allows, 0.34 to 0.60 ns in signoff-07
+     - The stores' input hold at slow is 0.7 to 1.0 ns for input and clock
+       slews up to 0.2 ns, and rises with the clock slew. The lead is the
+       latency of the gate's subtree less one buffer, and the data paths and
+       hold cells cover the rest. Every SRAM input loses the lead from its
+       setup, which the SRAMs' 5 ns of address slack absorbs. The sample
+       buffers' gates drive only 16 registers each, through two levels, so
+       their macros lead by little.
+   * - hold delay cells
+     - at most 1,200
+     - 2,433 in release 1.0, most of them for its 0.54 ns spread
+   * - clock power, typical, on the workload
+     - at most 20 mW
+     - 28.0 mW in release 1.0, mostly in about 700 ``sg13g2_buf_16`` leaf
+       drivers that each drive at most eight registers
 
-The metric stores' clocks lead the mean register by 0.7 to 0.8 ns, less than
-the 1.0 ns that `Micro-architecture`_ plans, and the sample buffers' clocks
-do not lead at all, because the tree builder delays their gates to match
-their 16-register branches to the rest. Hold at the SRAM inputs is therefore
-met with hold buffers as well as by the early clock.
+``flow/scripts/clock_report.tcl`` measures the spread, the longest leaf net
+and the hold delay cells on a stage's database, and ``make clock-report``
+runs it on the ECO database. Sign-off measures the clock power and the total
+power (its ``clock_power_mw`` and ``power_mw``), and both bounds are goals of
+the sign-off configuration.
 
 Routing
 ~~~~~~~
@@ -923,12 +1008,13 @@ Repair holds nets to targets tighter than Liberty's:
      - the last repair before sign-off
    * - clock slew at every register clock pin, slow corner
      - 2.5 ns
-     - 0.22 ns
+     - 0.19 ns
      - sign-off holds clock pins to 150 ps at the typical corner, and a
        clock slew at slow is about 1.3 times its typical value (signoff-03
-       read 81 ps at typical where the flow read 106 ps at slow)
+       read 81 ps at typical where the flow read 106 ps at slow), so
+       0.19 ns at slow is about 146 ps at typical
 
-A clock leaf over its target gets a stronger driver, or a buffer of its own
+A clock leaf over its target gets its driver one size up, or a buffer of its own
 at the centroid of the pins over the target, after the tree is built, on the
 global routes and again on the extraction. The global routes can read a
 leaf well under its extracted slew (0.19 against 0.33 ns at slow in

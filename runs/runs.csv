@@ -23,3 +23,8 @@ fill-02,DRC with the density rules on the fill of eco-03,0.517,0.00,0.032,14.25,
 signoff-04,make signoff from a clean checkout of 565a8d8,0.105,0.00,0.014,14.22,0,0 (4 global density rules),741329,1077125,42485
 signoff-05,make signoff from a clean checkout of c1501ba,0.103,0.00,0.012,14.21,0,0 (4 global density rules pending),741367,1077163,42487
 signoff-06,make signoff from a clean checkout of 722c508 (release 1.0; --release SIGNOFF PASS),0.103,0.00,0.012,14.21,0,0,741367,1077163,42487
+cts-07 A,ECO (leaves sized at the tree; signoff --only timing and power),0.714,0.00,0.036,not run,0,not run,not kept,not kept,not kept
+cts-07 B,ECO (as A with branch balancing and TopMetal1 clocks),0.800,0.00,0.017,not run,0,not run,not kept,not kept,not kept
+cts-07 C,ECO (as B without branch balancing and TopMetal1 clocks),0.747,0.00,0.030,not run,0,not run,not kept,not kept,not kept
+cts-07 D,ECO (C with leaves resized in the ECO),0.753,0.00,-0.010,not run,0,not run,not kept,not kept,not kept
+signoff-07,make signoff from a clean checkout of 89a069e (release 1.1; --release SIGNOFF PASS),0.754,0.00,0.022,14.66,0,0,701922,1037718,41044

@@ -15,38 +15,62 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes in [doc/integration.rst](doc/integration.rst) and the
 review table in [doc/design_review.rst](doc/design_review.rst). Runs are
 recorded in [runs/](runs/), with the routed layout
-([runs/mhd_route.png](runs/mhd_route.png)) and the clock trees
+([runs/mhd_route.png](runs/mhd_route.png)) and the routed clock trees
 ([runs/mhd_clock.png](runs/mhd_clock.png)).
 
 ## Status
 
-Release 1.0 is **signed off**. Its run of record is `make signoff` from a
-clean checkout of commit 722c508 (run signoff-06), whose views are committed
-in 87e350e. On that build, `signoff run signoff/mhd.toml --release` ended in
-**SIGNOFF PASS** (32 checks passed; `frozen` and `levels` not applicable).
-Every check of timing, electrical limits, clocks, crossings, equivalence,
-gate-level simulation, power, static drop, DRC, LVS, antennas and routing
-passes, as do the scan-shift and four-state simulations.
+Release 1.1 is the current design: commit 89a069e, whose run of record is
+`make signoff` from a clean checkout (run signoff-07), with its views
+committed in 744eb9d. On that build, `signoff run signoff/mhd.toml --release`
+ended in **SIGNOFF PASS**. Release 1.0 (commit 722c508, run signoff-06) is
+signed off as well, and still builds from its commit.
+
+Release 1.1 rebuilds the clk tree inside the bands (specification, Clock
+tree). Release 1.0's tree builder had pushed its buffers to the store column's
+edges (run cts-06, picture [runs/mhd_clock_1.0.png](runs/mhd_clock_1.0.png)),
+and release 1.1's leaves stand among their registers
+([runs/mhd_clock.png](runs/mhd_clock.png)). The RTL, the outline, the pins,
+the constraints' budgets and the bench are release 1.0's.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock setup, slow corner, 5% OCV, 220 ps uncertainty | 7.2727 ns, slack >= 0 | +0.103 ns (typical +1.93, fast +2.48) | signoff-06 |
-| hold, slow and fast, 50 ps uncertainty | slack >= 0 | +0.012 slow, +0.030 fast, both modes | signoff-06 |
-| APB clock, 50 MHz, 0.6 ns uncertainty | slack >= 0 | met | signoff-06 |
-| scan shift, 25 MHz, setup | slack >= 0 | +14.21 ns | signoff-06 |
-| throughput, 256-symbol bursts | at most 540 cycles | 512 cycles | signoff-06, bench run workload |
-| placed size | about 32,500 cells | 42,487 cells (three bins, the nearest of 3 to 6) | signoff-06, synth-bins |
-| outline | frozen 3:2 die | 1556.16 x 1035.72 um, 68.8% of the core in cells | signoff-06 |
-| static IR drop, per rail | 3% | 0.17% (2.0 mV) at 90.0 mW | signoff-06 |
-| slew, capacitance, fanout | Liberty's limits | met | signoff-06 |
-| clock slew at typical | 150 ps | 92 ps | signoff-06 |
-| port-register clock spread | 500 ps of the mean | 283 ps | signoff-06 |
-| layers | Metal1 to TopMetal1 | no shape on TopMetal2 | signoff-06 |
-| DRC, LVS, antennas, routing | clean | clean | signoff-06 |
-| metal density | the kit's window rules in the block | every 800 um window met; global minimums left to the chip (integration notes, Layout density) | signoff-06 |
-| scan | eight balanced chains | 8 x 695; shift simulation passes on the ECO netlist | signoff-06 |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 99.7% branches, 29/30 and 18/20 | signoff-06 |
-| four-state check of control outputs after reset | no X | pass | signoff-06 |
+| core clock setup, slow corner, 5% OCV, 220 ps uncertainty | 7.2727 ns, slack >= 0 | +0.754 ns (typical +2.43, fast +2.92) | signoff-07 |
+| hold, slow and fast, 50 ps uncertainty | slack >= 0 | +0.026 slow, +0.021 typical, +0.022 fast, both modes | signoff-07 |
+| APB clock, 50 MHz, 0.6 ns uncertainty | slack >= 0 | met | signoff-07 |
+| scan shift, 25 MHz, setup | slack >= 0 | +14.66 ns | signoff-07 |
+| throughput, 256-symbol bursts | at most 540 cycles | 512 cycles | signoff-07, bench run workload |
+| placed size | about 32,500 cells | 41,044 cells (three bins, the nearest of 3 to 6) | signoff-07, synth-bins |
+| outline | frozen 3:2 die | 1556.16 x 1035.72 um, 66.3% of the core in cells | signoff-07 |
+| static IR drop, per rail | 3% | 0.09% (1.0 mV) at 79.7 mW | signoff-07 |
+| slew, capacitance, fanout | Liberty's limits | met | signoff-07 |
+| clock slew at typical | 150 ps | 113 ps | signoff-07 |
+| port-register clock spread | 500 ps of the mean | 159 ps | signoff-07 |
+| layers | Metal1 to TopMetal1 | no shape on TopMetal2 | signoff-07 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-07 |
+| metal density | the kit's window rules in the block | every 800 um window met; global minimums left to the chip (integration notes, Layout density) | signoff-07 |
+| scan | eight balanced chains | 8 x 695; shift simulation passes on the ECO netlist | signoff-07 |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 99.7% branches, 29/30 and 18/20 | signoff-07 |
+| four-state check of control outputs after reset | no X | pass | signoff-07 |
+
+Release 1.1's own targets, measured by sign-off where it has the figure and
+otherwise by `make clock-report` on the extracted ECO database:
+
+| Figure | Release 1.0 (signoff-06) | Target of 1.1 | Release 1.1 (signoff-07) |
+| --- | --- | --- | --- |
+| clk register arrival spread at slow, all clk registers | 0.538 ns | at most 0.25 ns | 0.2499 ns (sign-off's clock skew) |
+| longest clk leaf net, routed | 851 um | at most 250 um | 228 um |
+| hold delay cells in the final netlist | 2,459 | at most 1,200 | 916 |
+| clock power, sign-off's `clock_power_mw` | 28.0 mW | at most 20 mW | 18.9 mW |
+| power, sign-off's `power_mw`, same workload | 90.0 mW | at most 82 mW | 79.7 mW |
+| worst setup and hold slack | +0.103 and +0.012 ns | no worse | +0.754 and +0.021 ns |
+
+Release 1.0's spread, leaf and hold-cell figures are the clock report on its
+build (cts-07). The targets quote release 1.0 at 2,433
+`sg13g2_dlygate4sd3_1` cells and a longest leaf of 1,330 um, counted another
+way. The worst hold slack of every corner lies above release 1.0's worst,
+but at typical and fast it is lower than release 1.0's at the same corner
+(+0.021 against +0.037 ns, +0.022 against +0.030 ns).
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its vectors; the full RTL and the self-checking
@@ -61,26 +85,28 @@ Not checked by the block: the kit's global density minimums (Activ, Metal2
 and Metal3 at 35%, TopMetal2 at 25%), which the chip's fill and TopMetal2
 grid must meet; the GDS stage reports the block's densities for that.
 
-Weaknesses that no check fails: the worst hold slack is 0.012 ns (SRAM BIST
-inputs), the worst setup slack 0.103 ns (the stop path into bin 2's clock-gate
-enable), and the clk tree reaches the bands through long leaf nets from buffer
-columns beside the store column, so register arrivals spread over 0.54 ns at
-slow (signoff-06).
+Weaknesses that no check fails: the spread meets its target with 0.1 ps in
+hand, the worst hold slack is 0.021 ns, and the flow balances the tree on
+placement parasitics, which read clock nets that cross a store more briefly
+than they route (cts-07). Bin 2's clock gate stands in bin 1's band, where the
+tree builder puts it.
 
 ## Releases
 
 Each release is named by the commit whose clean-checkout `make signoff` is
 its run of record. The views that this run built are committed after it.
 
-| Release | Commit | Views | Run | Verdict |
-| --- | --- | --- | --- | --- |
-| 1.0 | 722c508 | 87e350e | signoff-06 | SIGNOFF PASS (`--release`) |
+| Release | Commit | Views | Run | Verdict | Spread | Longest leaf | Hold cells | Clock power | Power | Setup, hold |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | 722c508 | 87e350e | signoff-06 | SIGNOFF PASS (`--release`) | 0.538 ns | 851 um | 2,459 | 28.0 mW | 90.0 mW | +0.103, +0.012 ns |
+| 1.1 | 89a069e | 744eb9d | signoff-07 | SIGNOFF PASS (`--release`) | 0.2499 ns | 228 um | 916 | 18.9 mW | 79.7 mW | +0.754, +0.021 ns |
 
-Release 1.0 delivers the RTL, the specification, the model, the bench, the
+Each release delivers the RTL, the specification, the model, the bench, the
 constraints, the flow that rebuilds every result with `make signoff`, and the
-hand-off views (`views/`, and `build/views` after `make views`). It was
-checked by the `make signoff` run signoff-06, by the integrator checks of the
-views (`tests/views`), and by CI (`make test`).
+hand-off views (`views/`, and `build/views` after `make views`). Each was
+checked by its `make signoff` run, by the integrator checks of the views
+(`tests/views`), and by CI (`make test`). To build release 1.0, check out
+722c508 and run `make signoff`.
 
 ## Running the model on a burst
 
@@ -124,6 +150,7 @@ runs the same command, in about 7 minutes on this machine.
 
 `make signoff` builds everything from a clean checkout to the filled GDS,
 the hand-off views and the pictures, and runs the whole sign-off with
-`--record`, the gate-level scan-shift simulation of the routed netlist and the
-four-state simulation. It takes about an hour at eight threads. `NUM_BINS=N`
+`--record`, the gate-level scan-shift simulation of the routed netlist, the
+four-state simulation and the clock report. It takes about an hour at eight
+threads. `NUM_BINS=N`
 builds another bin count beside the frozen one.
