@@ -84,7 +84,15 @@ the flow drops them. D's resizing rerouted 153 nets, the parents of the
 resized leaves among them, which moved the arrivals that it had balanced and
 broke hold by 0.010 ns, so the ECO does not resize leaves either. Release
 1.0's figures are the clock report and sign-off on the build of signoff-05,
-whose design equals signoff-06's.
+whose design equals signoff-06's. There the clock report failed on all three
+of its targets, as it should on that tree:
+
+.. code-block:: text
+
+   clock report: FAIL: clk register arrival spread at slow (ns) 0.538, target at most 0.250
+   clock report: FAIL: longest clk leaf net (um) 851, target at most 250
+   clock report: FAIL: hold delay cells 2459, target at most 1200
+   clock report: 3 of 3 targets missed
 
 In C the five leaves over 250 um were leaves of the tree builder whose eight
 registers spanned 216 to 303 um (half perimeter), beyond the builder's

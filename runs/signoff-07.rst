@@ -113,5 +113,10 @@ The GDS stage's density report of this build:
    TopMetal1   35.1%   33.5%    36.0%         none     25-70%
    TopMetal2    0.0%    0.0%     0.0%         none     25-70%
 
+The pictures of this build are committed: the routed clock trees
+(``runs/mhd_clock.png``, against release 1.0's ``runs/mhd_clock_1.0.png``),
+the routed layout (``runs/mhd_route.png``) and the placement by unit
+(``runs/mhd_units.png``).
+
 Not checked here: the chip's global density rules, which are judged at the
 chip.
