@@ -9,12 +9,31 @@ export FLOW_HOME
 
 # Pin the thread count, at most 8
 THREADS := 8
-NUM_BINS ?= 3
 
-ifeq ($(NUM_BINS),3)
+# Blocks: mhd at three bins, and its four-bin derivative mhd4
+DESIGN ?= mhd
+ifeq ($(DESIGN),mhd)
+OUT := build
 BUILD := $(CURDIR)/build/flow
+VIEWS := $(CURDIR)/build/views
+RESULTS := build/signoff
+SYNTH_TAG := 3
+TOP_RTL :=
+ORFS_DESIGN := VERILOG_TOP_PARAMS="NUM_BINS 3"
+CLOCK_LAYERS := Metal2-Metal5
+TREE_BALANCE := placement
+else ifeq ($(DESIGN),mhd4)
+OUT := build/mhd4
+BUILD := $(CURDIR)/build/mhd4/flow
+VIEWS := $(CURDIR)/build/mhd4/views
+RESULTS := build/mhd4/signoff
+SYNTH_TAG := mhd4
+TOP_RTL := rtl/mhd4/mhd4.sv flow/scripts/mhd4_top.tcl
+ORFS_DESIGN := DESIGN_NAME=mhd4 VERILOG_TOP_PARAMS= SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/scripts/mhd4_top.tcl
+CLOCK_LAYERS := Metal2-TopMetal1
+TREE_BALANCE := global_route
 else
-BUILD := $(CURDIR)/build/flow/bins$(NUM_BINS)
+$(error DESIGN is mhd or mhd4, not $(DESIGN))
 endif
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -26,25 +45,28 @@ SESSION := flow/scripts/open.tcl constraints/mhd_func.sdc constraints/mhd_flow.s
 # Hash the names and contents of a list of files, and a key before them
 content_key = $(shell (echo "$(1)"; for f in $(2); do echo "$$f"; cat "$$f"; done) | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call content_key,$(NUM_BINS),$(RTL) flow/config.mk constraints/mhd_func.sdc)
+SYNTH_KEY := $(call content_key,$(SYNTH_TAG),$(RTL) $(TOP_RTL) flow/config.mk constraints/mhd_func.sdc)
 FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),$(SESSION) flow/scripts/floorplan.tcl)
 SCAN_KEY := $(call content_key,$(FLOORPLAN_KEY),$(SESSION) flow/scripts/scan.tcl)
 PDN_KEY := $(call content_key,$(SCAN_KEY),$(SESSION) flow/scripts/pdn.tcl)
 GLOBAL_KEY := $(call content_key,$(PDN_KEY),$(SESSION) flow/scripts/global_place.tcl)
 STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tcl)
 PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/clock_leaves.tcl constraints/mhd_shift.sdc)
-CTS_KEY := $(call content_key,$(PLACE_KEY),$(SESSION) flow/scripts/cts.tcl)
-ROUTE_KEY := $(call content_key,$(CTS_KEY),$(SESSION) flow/scripts/route.tcl)
-ECO_KEY := $(call content_key,$(ROUTE_KEY),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
+CTS_KEY := $(call content_key,$(PLACE_KEY) $(TREE_BALANCE),$(SESSION) flow/scripts/cts.tcl)
+ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl)
+ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
 GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
 VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl $(sort $(wildcard tests/views/*)))
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) VERILOG_TOP_PARAMS="NUM_BINS $(NUM_BINS)" \
-	VERILOG_FILES="$(abspath $(RTL))"
+	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(ORFS_DESIGN) \
+	VERILOG_FILES="$(abspath $(RTL) $(filter %.sv,$(TOP_RTL)))"
 export MHD_BUILD := $(BUILD)
+export MHD_DESIGN := $(DESIGN)
+export MHD_CLOCK_LAYERS := $(CLOCK_LAYERS)
+export MHD_TREE_BALANCE := $(TREE_BALANCE)
 export MHD_THREADS := $(THREADS)
-export MHD_SYNTH_ODB := $(BUILD)/orfs/results/ihp-sg13g2/mhd/base/1_synth.odb
+export MHD_SYNTH_ODB := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base/1_synth.odb
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -144,7 +166,7 @@ $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=mhd -rd in_def=$(BUILD)/7_eco_fill.def \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/7_eco_fill.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
 		-rd seal_file="" -rd out_file=$(BUILD)/7_eco.gds -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
@@ -153,7 +175,6 @@ $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	touch $@
 
 # Hand-off views, one OpenROAD session each, then the integrator checks
-VIEWS := $(CURDIR)/build/views
 $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 	rm -f $(STAMPS)/views.*
 	rm -rf $(VIEWS)
@@ -165,26 +186,45 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 	touch $@
 
 # Sign-off from a clean checkout
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# Both blocks are built side by side, each into its own log. Every part runs
+# even when an earlier one fails, and the target fails if any did.
 include tests/scan_shift/Makefile.inc tests/xcheck/Makefile.inc
 
+BLOCKS := mhd mhd4
 signoff:
+	mkdir -p build
+	status=0; \
+	for block in $(BLOCKS); do \
+		echo "signoff: building and signing off $$block, log build/signoff_$$block.log"; \
+		$(MAKE) --no-print-directory DESIGN=$$block signoff-block > build/signoff_$$block.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for block in $(BLOCKS); do \
+		echo "signoff: $$block"; \
+		grep -E '^SIGNOFF|^scan-sim:.*(PASS|FAIL)|^xcheck:.*(PASS|FAIL)|^clock report: [0-9]' build/signoff_$$block.log || true; \
+	done; \
+	exit $$status
+
+# Release 1.1's figures stand for mhd, so only mhd4 records its own
+RECORD := $(if $(filter mhd4,$(DESIGN)),--record)
+.PHONY: signoff-block
+signoff-block:
 	$(MAKE) --no-print-directory views images
 	status=0; \
-	signoff run signoff/mhd.toml -j 8 --record --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(RECORD) --out $(RESULTS)/full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
-# Clock tree figures of the ECO database against release 1.1's targets
+# Clock tree figures of the ECO database against the block's targets
 .PHONY: clock-report
 clock-report: eco
 	$(OPENROAD) flow/scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 # Checks
 early: place
-	signoff run signoff/mhd.toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(RESULTS)/early -j $(THREADS)
 
 # Checks of every landing: model, bench, coverage, mutants, flow to placement
 .PHONY: test test-model test-function scan-sim-placed
@@ -192,14 +232,31 @@ test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 test-function:
-	signoff run signoff/mhd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(RESULTS)/function -j 8
 
 # The placed database already has its chains, so CI shifts through them
 scan-sim-placed: place
-	THREADS=$(THREADS) tests/scan_shift/run.sh $(BUILD)/3_place.odb build/scan_shift_placed
+	THREADS=$(THREADS) tests/scan_shift/run.sh $(BUILD)/3_place.odb $(OUT)/scan_shift_placed
 
-test: test-model test-function ci-flow check-floorplan early xcheck scan-sim-placed
-	@echo "test: 7 passed, 0 failed"
+# Both blocks side by side, each into its own log
+.PHONY: test-block
+test-block: test-function ci-flow check-floorplan early xcheck scan-sim-placed
+	@echo "test: $(DESIGN): 6 passed, 0 failed"
+
+test: test-model
+	mkdir -p build
+	status=0; \
+	for block in $(BLOCKS); do \
+		echo "test: $$block, log build/test_$$block.log"; \
+		$(MAKE) --no-print-directory DESIGN=$$block test-block > build/test_$$block.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for block in $(BLOCKS); do \
+		grep -E '^SIGNOFF|^test: ' build/test_$$block.log || true; \
+		grep -q "^test: $$block: 6 passed" build/test_$$block.log || { echo "test: $$block FAILED, last lines of build/test_$$block.log:"; tail -40 build/test_$$block.log; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "test: model and 6 checks on each of mhd and mhd4 passed, 0 failed"; \
+	exit $$status
 
 check-floorplan: place
 	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -214,4 +271,4 @@ clean-flow:
 # Supply feed points for sign-off's static drop, from the power grid
 .PHONY: power-sources
 power-sources: floorplan
-	$(OPENROAD) flow/scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+	MHD_SOURCES=$(CURDIR)/signoff/$(DESIGN)_power.toml $(OPENROAD) flow/scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log

@@ -1027,3 +1027,183 @@ hold delay cells and upsizes drivers on failing setup paths while hold
 through them keeps 0.05 ns, and puts a buffer or delay cell before each
 endpoint with less than 0.03 ns of hold. The changed nets are routed again
 incrementally.
+
+Four-bin derivative
+-------------------
+
+``mhd4`` is the same frozen RTL at ``NUM_BINS = 4``, hardened as a second
+flat block beside ``mhd`` for receivers that need the wider frequency range.
+It has four metric stores and six SRAMs in all. Every requirement holds for
+it unchanged: 137.5 MHz at slow with the same uncertainty and derates, hold
+at slow and fast, APB at 50 MHz, scan shift at 25 MHz, eight balanced
+chains, clock gates on every bin and both sample buffers, at most 540 cycles
+per 256-symbol burst, routing on Metal1 to TopMetal1 and a static drop within
+3% per rail. ``mhd`` stays as released in 1.1.
+
+Names and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mhd``
+     - ``mhd4``
+   * - top module, LEF macro, Liberty cell, GDS top cell
+     - ``mhd``
+     - ``mhd4``
+   * - top file
+     - ``rtl/mhd.sv``
+     - ``rtl/mhd4/mhd4.sv``, ``mhd`` at four bins under the name ``mhd4``
+   * - design description
+     - ``design.json``
+     - ``design_mhd4.json``
+   * - sign-off configuration
+     - ``signoff/mhd.toml``
+     - ``signoff/mhd4.toml``
+   * - feed points for the static drop
+     - ``signoff/mhd_power.toml``
+     - ``signoff/mhd4_power.toml``
+   * - build tree, views
+     - ``build/flow``, ``build/views``
+     - ``build/mhd4/flow``, ``build/mhd4/views``
+   * - test cases
+     - ``tests/cases``
+     - ``tests/cases4``
+   * - ``bist_en``
+     - 5 bits
+     - 6 bits
+
+Clocks, resets, modes and every other port are those of ``mhd``. The make
+variable ``DESIGN`` selects the block (``make DESIGN=mhd4 place``), and
+``make signoff`` and ``make test`` build both. The wrapper in the top file
+only renames the block, so synthesis takes the four-bin ``mhd`` as the top
+and names it ``mhd4`` (``flow/scripts/mhd4_top.tcl``). The netlist's
+instance names are then those of ``mhd``, and the constraints, the flow
+scripts and the sign-off configuration find the same cells in both blocks.
+None of ``mhd``'s RTL files changes, and the merge needs no other logic at
+four bins, since it already pairs the bins in two stages at three bins.
+
+Outline
+~~~~~~~
+
+The outline was fixed from the frozen four-bin netlist before the first full
+pass, by the 56% rule of the section Outline, and the floorplan script holds
+it for four stores as it does for three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mhd``
+     - ``mhd4``
+   * - standard cells of the synthesized netlist, ABC buffers removed
+     - 540,428 um2
+     - 699,444 um2
+   * - macros
+     - 335,796 um2 (five)
+     - 428,976 um2 (six)
+   * - core, 3:2
+     - 1533.12 x 1020.60 um
+     - 1736.64 x 1160.46 um (2,015,301 um2)
+   * - die
+     - 1556.16 x 1035.72 um
+     - 1759.68 x 1175.58 um (2,068,645 um2)
+   * - scan registers
+     - 5,560
+     - 7,118
+
+The die is 28% larger than ``mhd``'s. The planned 32,500 placed cells were
+set for four bins and six macros, and the four-bin block places about
+51,000 (README).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan scheme of ``mhd`` holds, with every size derived by the same
+rules:
+
+* The four stores form one column of strips, R0, the top strip flush with
+  the north core edge. The band under each store is
+  (1160.46 - 4 x 118.78) / 4 = 171.34 um, 22% narrower than ``mhd``'s
+  221.42 um and above the 130 um minimum.
+* The strips start at x = 646.08 um. The west column is 634.56 um wide and
+  the east column 317.60 um.
+* The sample buffers face each other across the 60.48 um channel at mid
+  height of the west edge.
+* Keep-outs, the partial blockage west of the strips, the pin edges and
+  segments and the power grid are as for ``mhd``. The TopMetal1 straps keep
+  their 37.8 um pitch. At about 105 mW (88 mA at 1.2 V) each of the 23
+  straps of a net carries about 3.8 mA and drops about 3.7 mV along its
+  1,160 um when fed only at its ends, so the block's own drop stays near
+  0.3% of the supply.
+* The scan registers form eight chains of 889 or 890.
+
+The broadcast register in the west column reaches four bands over the core
+height of 1.16 mm, against three over 1.02 mm in ``mhd``. Each bin
+registers the broadcast at its input, so the broadcast is a one-cycle path
+from one register to one register in each bin, with a full period for about
+1.2 mm of wire and its buffers.
+
+Stop budget
+~~~~~~~~~~~
+
+The stop register sits at the east edge, next to ``llr_stop``. Its tree
+reaches every bin's clock-gate enable and functional SRAM enable, and across
+the die to the sample buffers' gates and SRAM enables and the
+``s_axis_tready`` register at the west edge, about 1.74 mm away (half the
+core height up or down and the core width across). At slow the stop register's
+clock-to-output is about 0.5 ns and each buffer level of the tree 0.35 to
+0.7 ns. A path to an SRAM enable has 7.27 - 0.22 - 0.65 = 6.40 ns at slow
+less its clock's lead on the register, and a clock-gate enable 5.7 ns from
+the clock of the register that launches it (Clock tree). On the placed
+four-bin block the tree is eight buffers deep, and the farthest SRAM enable,
+that of sample buffer 0 at the west edge, is reached at 5.16 ns with ideal
+clocks, which leaves 1.24 ns.
+
+Sign-off times the stop tree as any other path, and the flow's report of
+each stage (``flow/scripts/report.tcl``) gives its worst slack to the
+gate and SRAM enables.
+
+Clock tree and targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree follows release 1.1's recipe (Clock tree), with a fourth
+gated branch for bin 3. Each bin's branch reaches its band under its own
+store, so the north bins' branches detour round more stores than in
+``mhd``. The block's own targets, on top of every target of the
+requirements, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mhd``
+     - ``mhd4``
+     - Reason
+   * - clk register arrival spread at slow
+     - at most 0.25 ns
+     - at most 0.30 ns
+     - ``mhd`` met 0.25 ns with 0.1 ps in hand (signoff-07). The four-bin
+       die is 13% larger each way, and its tree about 0.2 ns deeper.
+   * - longest routed clk leaf net
+     - at most 250 um
+     - at most 250 um
+     - the leaf slew budget (Clock tree)
+   * - hold delay cells
+     - at most 1,200
+     - at most 1,600
+     - scaled by the register count, 7,118 against 5,560
+   * - ``power_mw``, typical, workload
+     - at most 82 mW
+     - at most 105 mW
+     - 79.7 mW in signoff-07, scaled by the register count and a fourth store
+   * - ``clock_power_mw``, typical, workload
+     - at most 20 mW
+     - at most 25 mW
+     - 18.9 mW in signoff-07, scaled by the register count
+
+The clock report (``flow/scripts/clock_report.tcl``) takes each block's own
+targets by the database's block name and prints the margin of each figure.
+Sign-off measures both power figures, and each bound is a goal of the
+block's sign-off configuration, as is the die area of the frozen outline.

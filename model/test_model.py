@@ -12,7 +12,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_vectors
 import mhd_model as model
 
-CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SPREAD_LIMIT = 120
 
 
@@ -242,13 +241,39 @@ def test_burst_delimiting():
     assert [burst.transfers for burst in bursts] == [300, 256, 261, 20]
 
 
-def test_vectors_up_to_date(tmp_path):
-    gen_vectors.main(["--out", str(tmp_path)])
+def cases_dir(num_bins):
+    return gen_vectors.CASES_ROOT / gen_vectors.CASE_FOLDERS[num_bins]
+
+
+@pytest.mark.parametrize("num_bins", [3, 4])
+def test_vectors_up_to_date(tmp_path, num_bins):
+    gen_vectors.main(["--bins", str(num_bins), "--out", str(tmp_path)])
     generated = sorted(path.name for path in tmp_path.iterdir())
-    committed = sorted(path.name for path in CASES_DIR.iterdir() if path.suffix in {".cfg", ".in", ".out", ".store"})
+    committed = sorted(path.name for path in cases_dir(num_bins).iterdir()
+                       if path.suffix in {".cfg", ".in", ".out", ".store"})
     assert committed == generated
-    _, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES_DIR, generated, shallow=False)
+    _, mismatch, errors = filecmp.cmpfiles(tmp_path, cases_dir(num_bins), generated, shallow=False)
     assert not mismatch and not errors, f"stale vectors: {mismatch + errors}"
+
+
+def burst_winners(folder, bin_width):
+    winners = set()
+    for path in folder.glob("*.out"):
+        for line in path.read_text().splitlines():
+            if line.startswith("//"):
+                continue
+            record = int(line, 16)
+            if record >> 24:
+                winners.add((record >> 14) & ((1 << bin_width) - 1))
+    return winners
+
+
+# Every bin must win some burst, so that the bench sees every value of the bin field
+@pytest.mark.parametrize("num_bins", [3, 4])
+def test_every_bin_wins(num_bins):
+    winners = burst_winners(cases_dir(num_bins), model.clog2(num_bins))
+    print(f"{num_bins} bins: winning bins {sorted(winners)}")
+    assert winners == set(range(num_bins))
 
 
 def midway_burst(seed, theta, config):
@@ -267,17 +292,18 @@ def midway_burst(seed, theta, config):
 
 
 # Bins must agree on the polarity of a carrier that starts near phase 0
-def test_midway_carrier_polarity():
-    config = model.reset_config(3)
+@pytest.mark.parametrize("num_bins", [3, 4])
+def test_midway_carrier_polarity(num_bins):
+    config = model.reset_config(num_bins)
     rng = random.Random(5)
     poor = []
     for seed in range(60):
         # Start at least one state spacing inside the polarity reference
         theta = math.radians(rng.uniform(-67.5, 45.0))
         samples, bits = midway_burst(seed, theta, config)
-        result = model.detect_burst(samples, config, 3)
+        result = model.detect_burst(samples, config, num_bins)
         right = sum(1 for llr, bit in zip(result.llrs, bits) if (llr > 0) == (bit > 0))
         if right < 0.9 * len(bits):
             poor.append((seed, round(math.degrees(theta)), right))
-    print(f"midway carriers: {len(poor)} of 60 bursts under 90% right")
+    print(f"{num_bins} bins, midway carriers: {len(poor)} of 60 bursts under 90% right")
     assert poor == []

@@ -1,9 +1,20 @@
 // Limoges-MHD top-level testbench
 
+// Bin count, top module and case folder, three bins unless defined
+`ifndef MHD_NUM_BINS
+`define MHD_NUM_BINS 3
+`endif
+`ifndef MHD_TOP
+`define MHD_TOP mhd
+`endif
+`ifndef MHD_CASES
+`define MHD_CASES "tests/cases/"
+`endif
+
 module mhd_tb;
 
-  localparam int NUM_BINS = 3;
-  localparam int BW = 2;
+  localparam int NUM_BINS = `MHD_NUM_BINS;
+  localparam int BW = $clog2(NUM_BINS);
   localparam int NUM_MEMORIES = NUM_BINS + 2;
   localparam int BURST_LSB = 14 + BW;
   localparam int BURST_BITS = 24 - BURST_LSB;
@@ -69,7 +80,7 @@ module mhd_tb;
   logic [7:0]              scan_in = '0;
   wire  [7:0]              scan_out;
 
-  mhd dut (
+  `MHD_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (s_axis_tdata),
@@ -585,7 +596,7 @@ module mhd_tb;
   endtask
 
   task automatic load_case(input string name);
-    string prefix = {"tests/cases/", name};
+    string prefix = {`MHD_CASES, name};
     int    transfer_sum = 0;
     int    record = 0;
 

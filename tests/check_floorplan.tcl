@@ -3,7 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr {[info exists ::env(MHD_BUILD)] ? $::env(MHD_BUILD) : "$root/build/flow"}]
 set placed [expr {[info exists ::env(MHD_CHECK_ODB)] ? $::env(MHD_CHECK_ODB) : "$build/3_place.odb"}]
-set synthesized $build/orfs/results/ihp-sg13g2/mhd/base/1_synth.odb
+set synthesized [expr {[info exists ::env(MHD_SYNTH_ODB)] ? $::env(MHD_SYNTH_ODB) : "$build/orfs/results/ihp-sg13g2/mhd/base/1_synth.odb"}]
 set failures 0
 
 proc fail {message} {

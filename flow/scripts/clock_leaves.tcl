@@ -1,5 +1,18 @@
 # Clock leaf slew
 
+# Centroid of the pins' cells in microns
+proc mhd_pins_centroid {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+
 # Mend clock leaves whose sinks see more slew than the target
 # Each clock net with a register clock pin over the target gets its buffer
 # driver one size up, and where that is already sg13g2_buf_16, not a buffer,
@@ -8,8 +21,6 @@
 # cell leaves the router's parasitics inconsistent (EST-0104).
 # Returns the number of nets changed; the caller legalizes.
 proc mhd_fix_clock_leaves {target prefix {resize 1}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set over [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $target} {
@@ -27,16 +38,7 @@ proc mhd_fix_clock_leaves {target prefix {resize 1}} {
       replace_cell [get_cells [[$driver getInst] getName]] $next
       puts "clock leaf: [[$driver getInst] getName] to $next for [llength $pins] pins over $target ns on $net_name"
     } else {
-      set x 0.0
-      set y 0.0
-      foreach pin $pins {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set x [expr {$x + [lindex [$inst getLocation] 0]}]
-        set y [expr {$y + [lindex [$inst getLocation] 1]}]
-      }
-      set x [expr {$x / [llength $pins] / $dbu}]
-      set y [expr {$y / [llength $pins] / $dbu}]
-      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [mhd_pins_centroid $pins] \
         -buffer_name ${prefix}_$changed -net_name ${prefix}_net_$changed
       puts "clock leaf: ${prefix}_$changed for [llength $pins] pins over $target ns on $net_name, driven by $master"
     }
@@ -141,11 +143,12 @@ proc mhd_size_clock_leaves {clock slew_limit sizes} {
 # Delay register clock pins that arrive before a floor
 # The pins of each net that arrive before the floor, where leaf sizing could
 # not bring them up, get a buffer of their own at their centroid, and a second
-# round takes the pins that are still early. Returns the number of buffers.
-proc mhd_delay_early_clock_pins {clock floor cell prefix} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# round takes the pins that are still early. On the global routes the caller
+# asks for one round without the placement estimate, and routes the new nets.
+# Returns the number of buffers.
+proc mhd_delay_early_clock_pins {clock floor cell prefix {rounds 2} {estimate 1}} {
   set inserted 0
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set early [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
       if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -156,20 +159,14 @@ proc mhd_delay_early_clock_pins {clock floor cell prefix} {
       }
     }
     dict for {net_name pins} $early {
-      set x 0.0
-      set y 0.0
-      foreach pin $pins {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set x [expr {$x + [lindex [$inst getLocation] 0]}]
-        set y [expr {$y + [lindex [$inst getLocation] 1]}]
-      }
-      insert_buffer -load_pins $pins -buffer_cell $cell \
-        -location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]] \
+      insert_buffer -load_pins $pins -buffer_cell $cell -location [mhd_pins_centroid $pins] \
         -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
       puts "clock pins: ${prefix}_$inserted delays [llength $pins] pins under $floor ns on $net_name"
       incr inserted
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
   return $inserted
 }
@@ -180,8 +177,6 @@ proc mhd_delay_early_clock_pins {clock floor cell prefix} {
 # levels below. The registers of each such net get an sg13g2_buf_4 at their
 # centroid, which the leaf sizing then sizes. Returns the number of buffers.
 proc mhd_isolate_tree_registers {clock prefix} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set registers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set db_pin [sta::sta_to_db_pin $pin]
@@ -204,15 +199,7 @@ proc mhd_isolate_tree_registers {clock prefix} {
     if {$buffers == 0} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]] \
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 -location [mhd_pins_centroid $pins] \
       -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
     incr inserted
   }
@@ -225,9 +212,11 @@ proc mhd_isolate_tree_registers {clock prefix} {
 # over eight registers then runs to 300 um. Each leaf whose registers span
 # more than the limit (half perimeter) gets a second driver of the same size
 # on the same parent net, and the registers are halved along the wider side,
-# each half with its driver at its centroid. A parent that already drives
-# eight loads is left alone. Returns the number of leaves split.
-proc mhd_split_wide_leaves {clock limit prefix} {
+# each half with its driver at its centroid. A leaf whose parent already
+# drives eight loads is left alone, or with full_parents set to chain, gets a
+# copy of its driver for each half below the driver. Returns the number of
+# drivers added.
+proc mhd_split_wide_leaves {clock limit prefix {full_parents skip}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
@@ -253,7 +242,7 @@ proc mhd_split_wide_leaves {clock limit prefix} {
         incr loads
       }
     }
-    if {$loads >= 8} {
+    if {$loads >= 8 && $full_parents ne "chain"} {
       continue
     }
 
@@ -264,17 +253,32 @@ proc mhd_split_wide_leaves {clock limit prefix} {
     set second [lrange $points $half end]
 
     # Drive the second half from a copy of the driver
-    set copy [odb::dbInst_create $block [$inst getMaster] ${prefix}_$split]
-    set net [odb::dbNet_create $block ${prefix}_net_$split]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $net
-    foreach point $second {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $net
+    # Under a parent that already drives eight loads, each half gets a copy
+    # below the driver instead, and the driver then drives the two copies.
+    if {$loads < 8} {
+      set halves [list $second]
+      set groups [list $inst $first]
+      set source $parent
+    } else {
+      set halves [list $first $second]
+      set groups {}
+      set source [[$inst findITerm X] getNet]
     }
-    foreach {driver group} [list $inst $first $copy $second] {
+    foreach group $halves {
+      set copy [odb::dbInst_create $block [$inst getMaster] ${prefix}_$split]
+      set net [odb::dbNet_create $block ${prefix}_net_$split]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm X] connect $net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend groups $copy $group
+      incr split
+    }
+    foreach {driver group} $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
       $driver setLocation $x $y
@@ -282,7 +286,6 @@ proc mhd_split_wide_leaves {clock limit prefix} {
     }
     puts [format "clock leaves: %s split, %d registers over %.0f um" [$inst getName] [llength $points] \
       [expr {double($width + $height) / $dbu}]]
-    incr split
   }
   return $split
 }

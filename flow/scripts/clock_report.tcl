@@ -18,8 +18,20 @@ if {[file exists $build/$stage.slow.spef]} {
   set parasitics "placement estimate"
 }
 read_sdc $root/constraints/mhd_func.sdc
-set lines [list "clock tree of $stage, parasitics: $parasitics"]
+set lines [list "clock tree of [$block getName] at $stage, parasitics: $parasitics"]
 set failures 0
+
+# Take the block's own targets
+# Release 1.1 set those of mhd. The four-bin block's spread and hold cells
+# grow with its die and register count.
+set targets {
+  mhd {spread 0.25 leaf 250 hold_cells 1200}
+  mhd4 {spread 0.30 leaf 250 hold_cells 1600}
+}
+if {![dict exists $targets [$block getName]]} {
+  error "clock report: no targets for block [$block getName]"
+}
+set target [dict get $targets [$block getName]]
 
 # Judge a figure against its target
 proc judge {name value limit format} {
@@ -27,7 +39,8 @@ proc judge {name value limit format} {
   if {$verdict eq "FAIL"} {
     incr ::failures
   }
-  set line [format "%s: %s $format, target at most $format" $verdict $name $value $limit]
+  set line [format "%s: %s $format, target at most $format, margin $format" \
+    $verdict $name $value $limit [expr {$limit - $value}]]
   lappend ::lines $line
   puts "clock report: $line"
 }
@@ -50,7 +63,7 @@ set early [tcl::mathfunc::min {*}$arrivals]
 set late [tcl::mathfunc::max {*}$arrivals]
 lappend lines [format "clk registers: %d, arrival at slow %.3f to %.3f ns, mean %.3f ns" \
   [llength $arrivals] $early $late [expr {[dict get $means slow] * 1e9}]]
-judge "clk register arrival spread at slow (ns)" [expr {$late - $early}] 0.25 %.3f
+judge "clk register arrival spread at slow (ns)" [expr {$late - $early}] [dict get $target spread] %.3f
 
 # Routed length of a wire, from the long side of each segment
 proc wire_length {wire} {
@@ -111,7 +124,7 @@ foreach net [$block getNets] {
 }
 lappend lines "clk leaf nets: $leaves, longest $longest_net"
 lappend lines "clk leaf drivers: [lsort -stride 2 -index 0 $drivers]"
-judge "longest clk leaf net (um)" $longest 250 %.0f
+judge "longest clk leaf net (um)" $longest [dict get $target leaf] %.0f
 
 # Count the hold delay cells
 # The pclk delay at the port is not a hold cell.
@@ -121,7 +134,7 @@ foreach inst [$block getInsts] {
     incr delay_cells
   }
 }
-judge "hold delay cells" $delay_cells 1200 %d
+judge "hold delay cells" $delay_cells [dict get $target hold_cells] %d
 
 # Write the report
 file mkdir [file dirname $report_path]

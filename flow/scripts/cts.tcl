@@ -7,6 +7,7 @@ read_sdc $root/constraints/mhd_flow.sdc
 mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
+set tree_balance [expr {[info exists ::env(MHD_TREE_BALANCE)] ? $::env(MHD_TREE_BALANCE) : "placement"}]
 
 # Take the SRAM clock pins off their gates' nets
 # The tree builder would balance the macros with the registers of their branch,
@@ -92,8 +93,18 @@ estimate_parasitics -placement
 puts "cts: [mhd_isolate_tree_registers clk clkisolate] clk registers' nets split from tree nets"
 
 # Split clk leaves whose registers span more than 150 um
-# A leaf over eight registers that span 150 um routes to about 200 um.
-puts "cts: [mhd_split_wide_leaves clk 150 clksplitleaf] wide clk leaves split"
+# A leaf over eight registers that span 150 um routes to about 200 um. A tree
+# balanced on the global routes also splits leaves under full parents, and
+# splits again the halves that are still too wide.
+if {$tree_balance eq "placement"} {
+  puts "cts: [mhd_split_wide_leaves clk 150 clksplitleaf] wide clk leaves split"
+} else {
+  for {set round 0} {$round < 3} {incr round} {
+    puts "cts: [mhd_split_wide_leaves clk 150 clksplitleaf$round chain] clk leaf drivers added to wide leaves"
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -36,7 +36,8 @@ if {[info exists ::env(MHD_MODE)]} {
 read_db $build/6_final.odb
 mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set clock_layers [expr {[info exists ::env(MHD_CLOCK_LAYERS)] ? $::env(MHD_CLOCK_LAYERS) : "Metal2-Metal5"}]
+set_routing_layers -signal Metal2-TopMetal1 -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

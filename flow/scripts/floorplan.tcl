@@ -96,12 +96,15 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / 1.5)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 
-# Hold the outline that the RTL freeze fixed for three bins
+# Hold the outlines that the RTL freeze fixed for three and four bins
 # A later netlist then shows up as a change of starting utilization, not of
 # the outline.
 if {$bins == 3} {
   set core_width 1533.12
   set core_height 1020.60
+} elseif {$bins == 4} {
+  set core_width 1736.64
+  set core_height 1160.46
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \

@@ -43,6 +43,17 @@ foreach inst [$block getInsts] {
     dict lappend unit_cells [unit_of [$inst getName]] [$inst getName]
   }
 }
+# Give a fourth bin its own colour where the block has one
+if {[dict exists $unit_cells bin3]} {
+  set with_bin3 {}
+  dict for {unit style} $units {
+    dict set with_bin3 $unit $style
+    if {$unit eq "bin2"} {
+      dict set with_bin3 bin3 {6 #000000 "bin 3"}
+    }
+  }
+  set units $with_bin3
+}
 foreach unit [concat [dict keys $units] other] {
   if {![dict exists $unit_cells $unit]} {
     error "image: no cells of unit $unit in $stage"

@@ -9,8 +9,12 @@ mhd_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
 
-# Route signals up to TopMetal1 and clocks on Metal2 to Metal5
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+# Route signals up to TopMetal1 and clocks on the block's clock layers
+# A clock net that crosses a store on Metal2 to Metal5 must detour round the
+# store's end, since the store blocks Metal1 to Metal4 and Metal5 runs east to
+# west. The four-bin block's clocks may take TopMetal1 straight across.
+set clock_layers [expr {[info exists ::env(MHD_CLOCK_LAYERS)] ? $::env(MHD_CLOCK_LAYERS) : "Metal2-Metal5"}]
+set_routing_layers -signal Metal2-TopMetal1 -clock $clock_layers
 
 # Space the TopMetal1 tracks at the layer's width plus spacing
 # At the floorplan's 2.28 um pitch two wires on neighbouring tracks are only
@@ -50,6 +54,23 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# Delay early clk registers again on the global routes
+# The global routes show the detours that placement parasitics leave out, so
+# a tree balanced on them delays the registers that arrive over 0.1 ns before
+# the median leaf, and routes the new nets.
+if {[info exists ::env(MHD_TREE_BALANCE)] && $::env(MHD_TREE_BALANCE) eq "global_route"} {
+  set arrivals [lmap leaf [mhd_clock_leaves clk] {lindex [mhd_pins_timing [lindex $leaf 1]] 0}]
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  global_route -start_incremental
+  set early [mhd_delay_early_clock_pins clk [expr {$median - 0.1}] sg13g2_buf_2 grtearly 1 0]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route: $early buffers delay clk registers under [format %.3f [expr {$median - 0.1}]] ns on the global routes"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Repair slew, capacitance and hold on the global routes
 # Setup is left alone here: the global-route estimate reads it about 0.5 ns

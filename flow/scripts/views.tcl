@@ -35,6 +35,19 @@ proc mhd_add_header {path header} {
   close $stream
 }
 
+# Read the database and name the views after its block
+# A design named in the environment must be the database's, to avoid views
+# of one block under another's names.
+proc mhd_read_block {path} {
+  read_db $path
+  set name [[ord::get_db_block] getName]
+  if {[info exists ::env(MHD_DESIGN)] && $::env(MHD_DESIGN) ne $name} {
+    error "views: $path holds block $name, not $::env(MHD_DESIGN)"
+  }
+  puts "views: block $name from $path"
+  return $name
+}
+
 # Rectangles that cover an outline less its holes, in upright slices
 proc mhd_cut {outline holes} {
   lassign $outline left bottom right top
@@ -115,13 +128,13 @@ if {$view in {slow fast}} {
   foreach sram $srams {
     read_liberty $sram_dir/lib/${sram}_$sram_view.lib
   }
-  read_db $build/$stage.odb
+  set design [mhd_read_block $build/$stage.odb]
 
   # Parasitics, extracted once routed
   # A trial before routing times placement estimates at nominal RC.
   if {[string match {[67]_*} $stage]} {
-    file copy -force $build/$stage.$view.spef $views/mhd_$view.spef
-    read_spef $views/mhd_$view.spef
+    file copy -force $build/$stage.$view.spef $views/${design}_$view.spef
+    read_spef $views/${design}_$view.spef
   } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
@@ -136,7 +149,7 @@ if {$view in {slow fast}} {
   if {[regsub -all -line {^set_driving_cell .*$} $text "" text] != 1} {
     error "views: expected one set_driving_cell in mhd_func.sdc"
   }
-  set model_sdc $views/mhd_func_model.sdc
+  set model_sdc $views/${design}_func_model.sdc
   set stream [open $model_sdc w]
   puts -nonewline $stream $text
   close $stream
@@ -160,8 +173,8 @@ if {$view in {slow fast}} {
   }
 
   # Write the model
-  set lib $views/mhd_$view.lib
-  write_timing_model -library_name mhd_$view -cell_name mhd $lib
+  set lib $views/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $lib
 
   # Give the supplies as pg_pin groups
   # The model lists VDD and VSS as plain inputs, which a top-level netlist
@@ -184,25 +197,25 @@ if {$view in {slow fast}} {
   puts -nonewline $stream $text
   close $stream
   mhd_add_header $lib [join [list \
-    "/* mhd timing model at $view ($condition)" \
+    "/* $design timing model at $view ($condition)" \
     "   Written by write_timing_model in flow/scripts/views.tcl (make views), commit $commit." \
     "   Clock insertion delay is given by min_ and max_clock_tree_path on the clock pins." \
     "   Mean register clock arrival: [join $arrivals {, }]. */"] \n]
-  puts "views: wrote mhd_$view.lib"
+  puts "views: wrote ${design}_$view.lib"
   exit
 }
 
 # Abstract, netlists and layout
 if {$view eq "abstract"} {
-  read_db $build/$stage.odb
+  set design [mhd_read_block $build/$stage.odb]
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
-  write_abstract_lef -bloat_occupied_layers $views/mhd_abstract.lef
-  set stream [open $views/mhd_abstract.lef]
+  write_abstract_lef -bloat_occupied_layers $views/${design}_abstract.lef
+  set stream [open $views/${design}_abstract.lef]
   set text [read $stream]
   close $stream
-  file delete $views/mhd_abstract.lef
+  file delete $views/${design}_abstract.lef
 
   # Check the supply pins
   foreach {pin use} {VDD POWER VSS GROUND} {
@@ -218,7 +231,8 @@ if {$view eq "abstract"} {
 
   # Check that the obstructions cover Metal1 to TopMetal1 alone
   set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-  if {![regexp {\n  OBS\n(.*?)\n  END\nEND mhd\n} $text -> obstructions]} {
+  set macro_end "\n  END\nEND $design\n"
+  if {![regexp "\n  OBS\n(.*?)$macro_end" $text -> obstructions]} {
     error "views: no obstruction section in the abstract"
   }
   set occupied [lmap layer [regexp -all -inline {LAYER \S+} $obstructions] {lindex $layer 1}]
@@ -266,8 +280,8 @@ if {$view eq "abstract"} {
     }
     puts "views: $layer obstruction in [llength $rects] rectangles around [llength $grown] pin shapes"
   }
-  append section "  END\nEND mhd\n"
-  regsub {\n  OBS\n.*?\n  END\nEND mhd\n} $text "\n$section" text
+  append section [string range $macro_end 1 end]
+  regsub "\n  OBS\n.*?$macro_end" $text "\n$section" text
 
   # Antenna areas of the cell pins, by master and pin
   # A pin that gives its gate area on several layers gets the largest, which
@@ -431,7 +445,15 @@ if {$view eq "abstract"} {
   set text [string map $edits $text]
 
   # Report the figures by kind
+  # A trial before routing has no vias, so it gives no cut areas.
   foreach keyword {ANTENNAGATEAREA ANTENNADIFFAREA ANTENNAPARTIALMETALAREA ANTENNAPARTIALCUTAREA} {
+    if {![dict exists $directions $keyword]} {
+      if {[string match {[67]_*} $stage]} {
+        error "views: no $keyword statement in the abstract"
+      }
+      puts "views: $keyword at no pin of $stage"
+      continue
+    }
     set pins [dict get $directions $keyword]
     set counts {}
     foreach direction {input output inout} {
@@ -448,24 +470,24 @@ if {$view eq "abstract"} {
   set tied [lsort -unique $tied]
   puts "views: [llength $tied] outputs are tied, with the tie cell's diffusion: [join $tied]"
 
-  set stream [open $views/mhd.lef w]
+  set stream [open $views/$design.lef w]
   puts -nonewline $stream $text
   close $stream
-  mhd_add_header $views/mhd.lef [join [list \
-    "# mhd abstract" \
+  mhd_add_header $views/$design.lef [join [list \
+    "# $design abstract" \
     "# Written by write_abstract_lef in flow/scripts/views.tcl (make views), commit $commit," \
     "# with the obstructions cut around the pins and the antenna areas of each pin's net."] \n]
-  puts "views: wrote mhd.lef"
+  puts "views: wrote $design.lef"
 
   # Netlists, without and with supply ports
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/mhd.v
-  write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/mhd_pg.v
-  puts "views: wrote mhd.v and mhd_pg.v"
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/$design.v
+  write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/${design}_pg.v
+  puts "views: wrote $design.v and ${design}_pg.v"
 
   # Layout of the final database
   if {$stage eq "7_eco"} {
-    file copy -force $build/7_eco.gds $views/mhd.gds
-    puts "views: copied mhd.gds"
+    file copy -force $build/7_eco.gds $views/$design.gds
+    puts "views: copied $design.gds"
   }
   exit
 }
@@ -473,7 +495,7 @@ if {$view eq "abstract"} {
 # Constraints of one mode, in a session of both corners as the flow has it
 if {$view in {func shift}} {
   source $flow_dir/open.tcl
-  read_db $build/$stage.odb
+  set design [mhd_read_block $build/$stage.odb]
   mhd_set_rc
   if {[string match {[67]_*} $stage]} {
     mhd_read_spef $stage
@@ -482,8 +504,8 @@ if {$view in {func shift}} {
   }
   set ::clock_tree_built 1
   read_sdc $root/constraints/mhd_$view.sdc
-  write_sdc -no_timestamp $views/mhd_$view.sdc
-  puts "views: wrote mhd_$view.sdc"
+  write_sdc -no_timestamp $views/${design}_$view.sdc
+  puts "views: wrote ${design}_$view.sdc"
   exit
 }
 

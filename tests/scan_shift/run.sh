@@ -30,6 +30,15 @@ if [[ $netlist == *.odb ]]; then
 fi
 echo "scan-sim: netlist $netlist"
 
+# Take the top from the netlist, which holds one module: mhd, or mhd4 at four bins
+modules=$(sed -n 's/^module[ \t]\+\([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$netlist")
+if [ "$(echo "$modules" | grep -c .)" -ne 1 ]; then
+  echo "scan-sim: FAIL, expected one module in $netlist, found: $(echo ${modules:-none})"
+  exit 1
+fi
+top=$modules
+echo "scan-sim: top module $top"
+
 # Take the cell functions from the kit's Liberty
 # Yosys leaves out the clock gate, whose function is a state table, so
 # its model comes from tests/xcheck.
@@ -40,7 +49,7 @@ yosys -q -l cells.log -p "read_liberty -ignore_miss_func $liberty; write_verilog
 echo "scan-sim: building with Verilator"
 rm -rf obj
 start=$SECONDS
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL -DMHD_TOP="$top" \
   --x-initial unique -j "$threads" --Mdir obj -o scan_shift --top-module scan_shift_tb \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Top module, mhd unless defined
+`ifndef MHD_TOP
+`define MHD_TOP mhd
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -14,7 +19,7 @@ module scan_shift_tb;
 
   // Hold every functional input, and keep both resets released so that the
   // reset ports (bypassed to the registers by test_mode) never clear a chain
-  mhd dut (
+  `MHD_TOP dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .s_axis_tdata  ('0),

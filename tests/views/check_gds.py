@@ -9,7 +9,9 @@ import sys
 import klayout.db as kdb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-VIEWS = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "views")
+DESIGN = os.environ.get("MHD_DESIGN", "mhd")
+BUILD_DIR = os.path.join(ROOT, "build") if DESIGN == "mhd" else os.path.join(ROOT, "build", DESIGN)
+VIEWS = sys.argv[1] if len(sys.argv) > 1 else os.path.join(BUILD_DIR, "views")
 
 # GDS layers of the kit (layer, datatype)
 TOPMETAL1 = 126
@@ -57,25 +59,25 @@ def supply_rects(lef_path):
     return found
 
 
-for name in ("mhd.gds", "mhd.lef"):
+for name in (f"{DESIGN}.gds", f"{DESIGN}.lef"):
     if not os.path.isfile(os.path.join(VIEWS, name)):
         print(f"FAIL: {os.path.join(VIEWS, name)} is missing")
         sys.exit(1)
 
 # Read the layout
-gds = os.path.join(VIEWS, "mhd.gds")
+gds = os.path.join(VIEWS, f"{DESIGN}.gds")
 print(f"check_gds: reading {gds}")
 layout = kdb.Layout()
 layout.read(gds)
 tops = layout.top_cells()
-if len(tops) != 1 or tops[0].name != "mhd":
-    print(f"FAIL: top cells {[cell.name for cell in tops]}, expected mhd alone")
+if len(tops) != 1 or tops[0].name != DESIGN:
+    print(f"FAIL: top cells {[cell.name for cell in tops]}, expected {DESIGN} alone")
     sys.exit(1)
 top = tops[0]
 if layout.dbu != 0.001:
     fail(f"database unit {layout.dbu} um, expected 0.001")
 box = top.bbox()
-print(f"check_gds: top cell mhd, {box.width() / 1000:.2f} x {box.height() / 1000:.2f} um")
+print(f"check_gds: top cell {DESIGN}, {box.width() / 1000:.2f} x {box.height() / 1000:.2f} um")
 
 # Check that nothing lies on TopMetal2 or its vias
 count = 0
@@ -99,7 +101,7 @@ if index is not None:
         if shape.shape().is_text():
             text = shape.shape().text.transformed(shape.trans())
             labels.setdefault(text.string, []).append(text.position())
-for net, rects in supply_rects(os.path.join(VIEWS, "mhd.lef")).items():
+for net, rects in supply_rects(os.path.join(VIEWS, f"{DESIGN}.lef")).items():
     missing = 0
     for rect in rects:
         strap = kdb.Region(rect)

@@ -1,9 +1,12 @@
 # Abstract against the database
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-set build [expr {[info exists ::env(MHD_BUILD)] ? $::env(MHD_BUILD) : "$root/build/flow"}]
+set design [expr {[info exists ::env(MHD_DESIGN)] ? $::env(MHD_DESIGN) : "mhd"}]
+set build_dir [expr {$design eq "mhd" ? "$root/build" : "$root/build/$design"}]
+set build [expr {[info exists ::env(MHD_BUILD)] ? $::env(MHD_BUILD) : "$build_dir/flow"}]
 set stage [expr {[info exists ::env(MHD_STAGE)] ? $::env(MHD_STAGE) : "7_eco"}]
-set views [expr {[info exists ::env(MHD_VIEWS)] ? $::env(MHD_VIEWS) : "$root/build/views"}]
+set views [expr {[info exists ::env(MHD_VIEWS)] ? $::env(MHD_VIEWS) : "$build_dir/views"}]
+set config signoff/$design.toml
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set failures 0
@@ -42,24 +45,62 @@ proc shapes {boxes {x 0} {y 0}} {
   return [lsort $found]
 }
 
-foreach file [list $views/mhd.lef $build/$stage.odb] {
+foreach file [list $views/$design.lef $build/$stage.odb $root/$config] {
   if {![file exists $file]} {
     puts "FAIL: $file is missing"
     exit 1
   }
 }
 
+# Find the frozen die area in the block's sign-off configuration
+set stream [open $root/$config]
+set text [read $stream]
+close $stream
+set files [list $config]
+if {[regexp -line {^include = \[(.*)\]$} $text -> names]} {
+  foreach name [regexp -all -inline {"[^"]+"} $names] {
+    lappend files [string trim $name \"]
+  }
+}
+set goals {}
+foreach file $files {
+  if {![file exists $root/$file]} {
+    puts "FAIL: $root/$file, included by $config, is missing"
+    exit 1
+  }
+  set stream [open $root/$file]
+  set text [read $stream]
+  close $stream
+  foreach entry [lrange [split [regsub -all {\[\[goal\]\]} $text \x01] \x01] 1 end] {
+    set entry [lindex [split [regsub -all -line {^\[.*$} $entry \x01] \x01] 0]
+    if {![regexp {figure = "die_area_um2"} $entry]} {
+      continue
+    }
+    if {![regexp -line {^min = ([0-9.]+)$} $entry -> low] || ![regexp -line {^max = ([0-9.]+)$} $entry -> high]} {
+      puts "FAIL: unreadable die_area_um2 goal in $file"
+      exit 1
+    }
+    lappend goals [list $file $low $high]
+  }
+}
+if {[llength $goals] != 1} {
+  puts "FAIL: [llength $goals] die_area_um2 goals in $config and its includes, expected one"
+  exit 1
+}
+lassign [lindex $goals 0] goal_file area_low area_high
+puts "check_lef: frozen die area $area_low to $area_high um2, from $goal_file"
+
 # Read the abstract into a fresh database
-puts "check_lef: reading the kit's LEF and $views/mhd.lef"
+puts "check_lef: reading the kit's LEF and $views/$design.lef"
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $views/mhd.lef
+read_lef $views/$design.lef
 set db [ord::get_db]
 set tech [$db getTech]
 set dbu [$tech getDbUnitsPerMicron]
-set master [$db findMaster mhd]
+set master [$db findMaster $design]
 if {$master eq "NULL"} {
-  puts "FAIL: no macro mhd in the abstract"
+  puts "FAIL: no macro $design in the abstract"
   exit 1
 }
 
@@ -68,6 +109,10 @@ puts "check_lef: reading $build/$stage.odb"
 set reference [odb::dbDatabase_create]
 odb::read_db $reference $build/$stage.odb
 set block [[$reference getChip] getBlock]
+if {[$block getName] ne $design} {
+  puts "FAIL: $build/$stage.odb holds block [$block getName], not $design"
+  exit 1
+}
 set die [$block getDieArea]
 lassign [list [$die xMin] [$die yMin]] die_x die_y
 
@@ -77,10 +122,11 @@ if {[$master getType] ne "BLOCK"} {
 }
 set size [format "%.2f x %.2f um" [microns [$master getWidth]] [microns [$master getHeight]]]
 set die_size [format "%.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
-if {$size ne $die_size || $size ne "1556.16 x 1035.72 um"} {
-  fail "size $size, database die $die_size, frozen die 1556.16 x 1035.72 um"
+set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+if {$size ne $die_size || $area < $area_low || $area > $area_high} {
+  fail "size $size ([format %.1f $area] um2), database die $die_size, frozen die area $area_low to $area_high um2"
 } else {
-  pass "size $size, as the database's die"
+  pass "size $size, as the database's die, [format %.1f $area] um2 within the frozen die area"
 }
 
 # Compare every pin with the database's block pin
@@ -213,7 +259,7 @@ foreach layer $routing_layers {
 }
 
 # Read the antenna statements of the abstract's pins
-set stream [open $views/mhd.lef]
+set stream [open $views/$design.lef]
 set figures {}
 set pin ""
 while {[gets $stream line] >= 0} {
@@ -354,7 +400,7 @@ if {[dict get $counts open]} {
 set chip [odb::dbChip_create $db $tech views_top]
 set top [odb::dbBlock_create $chip views_top]
 $top setDieArea [odb::new_Rect 0 0 [expr {2000 * $dbu}] [expr {1400 * $dbu}]]
-set instance [odb::dbInst_create $top $master u_mhd]
+set instance [odb::dbInst_create $top $master u_$design]
 set x [expr {200 * $dbu}]
 set y [expr {150 * $dbu}]
 $instance setOrient R0
@@ -364,7 +410,7 @@ set box [$instance getBBox]
 set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 set want [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
 if {$placed ne $want} {
-  fail "u_mhd placed at [lmap v $placed {microns $v}], expected [lmap v $want {microns $v}]"
+  fail "u_$design placed at [lmap v $placed {microns $v}], expected [lmap v $want {microns $v}]"
 }
 set moved 0
 foreach iterm [$instance getITerms] {
@@ -373,12 +419,12 @@ foreach iterm [$instance getITerms] {
   set ibox [$iterm getBBox]
   if {[$ibox xMin] != [$mbox xMin] + $x || [$ibox yMin] != [$mbox yMin] + $y
       || [$ibox xMax] != [$mbox xMax] + $x || [$ibox yMax] != [$mbox yMax] + $y} {
-    fail "pin [$mterm getName] of u_mhd at the wrong place"
+    fail "pin [$mterm getName] of u_$design at the wrong place"
   } else {
     incr moved
   }
 }
-pass "u_mhd placed at (200, 150) um in a 2000 x 1400 um top, $moved pins where the abstract puts them"
+pass "u_$design placed at (200, 150) um in a 2000 x 1400 um top, $moved pins where the abstract puts them"
 
 if {$failures} {
   puts "check_lef: $failures failures"

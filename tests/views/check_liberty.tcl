@@ -2,7 +2,10 @@
 
 set here [file dirname [file normalize [info script]]]
 set root [file normalize [file join $here .. ..]]
-set views [expr {[info exists ::env(MHD_VIEWS)] ? $::env(MHD_VIEWS) : "$root/build/views"}]
+set design [expr {[info exists ::env(MHD_DESIGN)] ? $::env(MHD_DESIGN) : "mhd"}]
+set build_dir [expr {$design eq "mhd" ? "$root/build" : "$root/build/$design"}]
+set views [expr {[info exists ::env(MHD_VIEWS)] ? $::env(MHD_VIEWS) : "$build_dir/views"}]
+set config signoff/$design.toml
 set corners {slow fast}
 set failures 0
 
@@ -27,9 +30,10 @@ proc worst {direction port corner delay} {
     [get_full_name $other]]
 }
 
-foreach corner $corners {
-  if {![file exists $views/mhd_$corner.lib]} {
-    puts "FAIL: $views/mhd_$corner.lib is missing"
+foreach file [concat [lmap corner $corners {string cat $views/${design}_$corner.lib}] \
+    [list $here/${design}_top.v $root/$config]] {
+  if {![file exists $file]} {
+    puts "FAIL: $file is missing"
     exit 1
   }
 }
@@ -37,12 +41,28 @@ foreach corner $corners {
 # Read each corner's model and link the top
 define_corners {*}$corners
 foreach corner $corners {
-  puts "check_liberty: reading $views/mhd_$corner.lib"
-  read_liberty -corner $corner $views/mhd_$corner.lib
+  puts "check_liberty: reading $views/${design}_$corner.lib"
+  read_liberty -corner $corner $views/${design}_$corner.lib
 }
-read_verilog $here/mhd_top.v
-link_design mhd_top
+read_verilog $here/${design}_top.v
+link_design ${design}_top
 read_sdc $here/mhd_top.sdc
+
+# Check that the top connects every pin of the block
+# A port of another width in the top only warns at link, and leaves the
+# whole bus open.
+set pins [get_pins u_$design/*]
+set open {}
+foreach pin $pins {
+  if {[$pin net] eq "NULL"} {
+    lappend open [get_full_name $pin]
+  }
+}
+if {[llength $open]} {
+  fail "[llength $open] pins of u_$design are open in ${design}_top.v: [lrange $open 0 4]"
+} else {
+  pass "${design}_top.v connects all [llength $pins] pins of u_$design"
+}
 
 # Collect the ports that may have no arcs in the functional model
 # Ports under case analysis in the functional constraints are held there,
@@ -63,12 +83,13 @@ foreach line [split [read $stream] \n] {
   }
 }
 close $stream
-set stream [open $root/signoff/mhd.toml]
+set stream [open $root/$config]
 set allowed [lrange [split [regsub -all {\[\[allow\]\]} [read $stream] \x01] \x01] 1 end]
 close $stream
 foreach entry $allowed {
+  set entry [lindex [split [regsub -all -line {^\[.*$} $entry \x01] \x01] 0]
   if {![regexp {what = "(\w+)"} $entry -> what] || ![regexp -line {^names = \[(.*)\]$} $entry -> names]} {
-    fail "unreadable allow entry in signoff/mhd.toml: [string range $entry 0 60]"
+    fail "unreadable allow entry in $config: [string range [string trim $entry] 0 60]"
     continue
   }
   if {$what in {unread_input constant_output}} {
@@ -82,7 +103,7 @@ puts "check_liberty: [dict size $exempt] ports may go without arcs"
 # Check the pins and arcs of each model
 set ports {}
 foreach corner $corners {
-  set cell [get_lib_cells mhd_$corner/mhd]
+  set cell [get_lib_cells ${design}_$corner/$design]
   set timed {}
   set clock_trees {}
   set bad_relations 0
@@ -95,7 +116,7 @@ foreach corner $corners {
     }
     set from [[$arcs from] name]
     if {$from ni {clk pclk}} {
-      fail "mhd_$corner: $role arc from $from to $to, not from clk or pclk"
+      fail "${design}_$corner: $role arc from $from to $to, not from clk or pclk"
       incr bad_relations
       continue
     }
@@ -104,13 +125,13 @@ foreach corner $corners {
   set names {}
   set missing_capacitance {}
   set untimed {}
-  foreach pin [get_lib_pins mhd_$corner/mhd/*] {
+  foreach pin [get_lib_pins ${design}_$corner/$design/*] {
     set name [get_full_name $pin]
     set direction [get_property $pin direction]
     if {$direction in {power ground}} {
       continue
     }
-    if {[regexp {\[} $name] == 0 && [llength [get_lib_pins -quiet mhd_$corner/mhd/$name\[*\]]]} {
+    if {[regexp {\[} $name] == 0 && [llength [get_lib_pins -quiet ${design}_$corner/$design/$name\[*\]]]} {
       continue
     }
     lappend names $name
@@ -123,18 +144,18 @@ foreach corner $corners {
     }
   }
   if {[llength $missing_capacitance]} {
-    fail "mhd_$corner: inputs without capacitance: $missing_capacitance"
+    fail "${design}_$corner: inputs without capacitance: $missing_capacitance"
   }
   if {[llength $untimed]} {
-    fail "mhd_$corner: ports without arcs: $untimed"
+    fail "${design}_$corner: ports without arcs: $untimed"
   } else {
-    pass "mhd_$corner: [llength $names] signal pins, [dict size $timed] with arcs against clk or pclk,\
+    pass "${design}_$corner: [llength $names] signal pins, [dict size $timed] with arcs against clk or pclk,\
 [expr {[llength $names] - [dict size $timed]}] without, each a clock, held or unused"
   }
   foreach clock {clk pclk} {
     set found [expr {[dict exists $clock_trees $clock] ? [lsort [dict get $clock_trees $clock]] : {}}]
     if {$found ne {{max clock tree path} {min clock tree path}}} {
-      fail "mhd_$corner: $clock has clock tree paths {$found}, expected min and max"
+      fail "${design}_$corner: $clock has clock tree paths {$found}, expected min and max"
     }
   }
   dict set ports $corner [lsort $names]
@@ -172,13 +193,13 @@ foreach corner $corners {
 # Read the clock pins' insertion delay from each model
 set insertion {}
 foreach corner $corners {
-  set stream [open $views/mhd_$corner.lib]
+  set stream [open $views/${design}_$corner.lib]
   set text [read $stream]
   close $stream
   foreach clock {clk pclk} {
     set start [string first "pin(\"$clock\")" $text]
     if {$start < 0 || ![regexp -start [expr {$start + 1}] -indices {\n    (pin|pg_pin|bus)\(} $text end]} {
-      fail "mhd_$corner: no pin group for $clock"
+      fail "${design}_$corner: no pin group for $clock"
       continue
     }
     set group [string range $text $start [lindex $end 0]]
@@ -186,7 +207,7 @@ foreach corner $corners {
     foreach side {min max} {
       set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
       if {![regexp $pattern $group -> value]} {
-        fail "mhd_$corner: no ${side}_clock_tree_path rise value on $clock"
+        fail "${design}_$corner: no ${side}_clock_tree_path rise value on $clock"
         set value 0.0
       }
       lappend delays $value
@@ -194,7 +215,7 @@ foreach corner $corners {
     lassign $delays earliest latest
     puts [format "check_liberty: %s %s insertion delay %.3f to %.3f ns" $corner $clock $earliest $latest]
     if {$earliest <= 0.0 || $latest < $earliest} {
-      fail "mhd_$corner: $clock insertion delay $earliest to $latest ns"
+      fail "${design}_$corner: $clock insertion delay $earliest to $latest ns"
     }
     dict set insertion $corner $clock $latest
   }

@@ -4,8 +4,16 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-export MHD_VIEWS=$(realpath -m "${1:-$root/build/views}")
-export MHD_BUILD=${MHD_BUILD:-$root/build/flow}
+export MHD_DESIGN=${MHD_DESIGN:-mhd}
+
+# Find the block's build folders, as the Makefile lays them out
+if [ "$MHD_DESIGN" = mhd ]; then
+  build_dir=$root/build
+else
+  build_dir=$root/build/$MHD_DESIGN
+fi
+export MHD_VIEWS=$(realpath -m "${1:-$build_dir/views}")
+export MHD_BUILD=${MHD_BUILD:-$build_dir/flow}
 export MHD_STAGE=${MHD_STAGE:-7_eco}
 threads=${THREADS:-4}
 python=${PYTHON_EXE:-python3}
@@ -26,6 +34,7 @@ run() {
   fi
 }
 
+echo "views: checking $MHD_DESIGN in $MHD_VIEWS against $MHD_BUILD/$MHD_STAGE.odb"
 run check_lef openroad -no_init -exit -threads "$threads" "$here/check_lef.tcl"
 run check_liberty sta -no_init -exit "$here/check_liberty.tcl"
 run check_gds "$python" "$here/check_gds.py" "$MHD_VIEWS"

@@ -5,27 +5,45 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(realpath -m "${1:-$root/rtl}")
 work=$(realpath -m "${2:-$root/build/xcheck}")
+design=${3:-mhd}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# Take the shared RTL, and a derivative's own top from its folder
+case $design in
+  mhd)  bins=3 ;;
+  mhd4) bins=4 ;;
+  *)
+    echo "xcheck: FAIL, the design is mhd or mhd4, not $design"
+    exit 1
+    ;;
+esac
+sources=("$rtl"/*.sv)
+if [ "$design" != mhd ]; then
+  sources+=("$rtl/$design/$design.sv")
+fi
 
 mkdir -p "$work/rtl"
 cd "$work"
+
+# Clear the copies of an earlier run, which may have been of the other design
+rm -f rtl/*.sv
 
 # Copy the RTL in a form that Icarus reads
 # Icarus can't parse property expressions, so the concurrent assertions are
 # left out (the bench checks them in Verilator). It also rejects a part-select
 # after a variable index, so x[b][11:0] becomes the equivalent 12'(x[b]).
 removed=0
-for file in "$rtl"/*.sv; do
+for file in "${sources[@]}"; do
   copy=$work/rtl/$(basename "$file")
   perl -0pe 's/^[ \t]*\w+[ \t]*:[ \t]*assert[ \t]+property[ \t]*\([^;]*\);[ \t]*\n//gm;
              s/(\w+)\[([a-z]\w*)\]\[(\d+):0\]/($3+1)."\x27($1\[$2\])"/ge' "$file" > "$copy"
   removed=$((removed + $(grep -c "assert property" "$file" || true) - $(grep -c "assert property" "$copy" || true)))
 done
-echo "xcheck: RTL from $rtl, $removed concurrent assertions left out"
+echo "xcheck: $design at $bins bins, RTL from $rtl, $removed concurrent assertions left out"
 
 # Build
 rm -f xcheck.vvp
-iverilog -g2012 -DFUNCTIONAL -o xcheck.vvp -s xcheck_tb \
+iverilog -g2012 -DFUNCTIONAL -DMHD_NUM_BINS=$bins -DMHD_TOP=$design -o xcheck.vvp -s xcheck_tb \
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \

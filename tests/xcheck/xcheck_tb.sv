@@ -2,9 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Bin count and top module, mhd at three bins unless defined
+`ifndef MHD_NUM_BINS
+`define MHD_NUM_BINS 3
+`endif
+`ifndef MHD_TOP
+`define MHD_TOP mhd
+`endif
+
 module xcheck_tb;
 
-  localparam int NUM_BINS = 3;
+  localparam int NUM_BINS = `MHD_NUM_BINS;
   localparam real CLK_PERIOD_NS = 7.2727;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam int BURST_LENGTH = 8;
@@ -32,9 +40,7 @@ module xcheck_tb;
   wire  [63:0]         bist_dout;
   wire  [7:0]          scan_out;
 
-  mhd #(
-    .NUM_BINS (NUM_BINS)
-  ) dut (
+  `MHD_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (s_axis_tdata),

@@ -91,6 +91,18 @@ placement parasitics, which read clock nets that cross a store more briefly
 than they route (cts-07). Bin 2's clock gate stands in bin 1's band, where the
 tree builder puts it.
 
+## Four-bin derivative, in progress
+
+Release 1.2 adds `mhd4`, the same RTL at four bins with six SRAMs, as a
+second flat block beside `mhd` (specification, Four-bin derivative). Its
+configuration is in place: the top file `rtl/mhd4/mhd4.sv`, `design_mhd4.json`,
+`signoff/mhd4.toml` with the locked `signoff/mhd4.limits.toml`, the four-bin
+cases in `tests/cases4` and the frozen outline of 1759.68 x 1175.58 um.
+`make DESIGN=mhd4 <stage>` builds it under `build/mhd4`, and `make test` and
+`make signoff` cover both blocks. `mhd4` is not signed off yet, and its
+clock-tree targets are not met on its first routed pass. `mhd` stays as
+released in 1.1.
+
 ## Releases
 
 Each release is named by the commit whose clean-checkout `make signoff` is
