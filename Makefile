@@ -30,7 +30,7 @@ RESULTS := build/mhd4/signoff
 SYNTH_TAG := mhd4
 TOP_RTL := rtl/mhd4/mhd4.sv flow/scripts/mhd4_top.tcl
 ORFS_DESIGN := DESIGN_NAME=mhd4 VERILOG_TOP_PARAMS= SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/scripts/mhd4_top.tcl
-CLOCK_LAYERS := Metal2-TopMetal1
+CLOCK_LAYERS := Metal4-TopMetal1
 TREE_BALANCE := global_route
 else
 $(error DESIGN is mhd or mhd4, not $(DESIGN))

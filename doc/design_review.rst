@@ -4,8 +4,11 @@ Design review
 The plan was read against the customer's requirements by readers who had no
 part in it, and each fault they could show with a concrete case is listed
 here with its fix and the test or run that covers it. R1 to R11 come from the
-first review, S1 and S2 from a second one, and C1 to C8 from a reading of
-the clock-tree plan of release 1.1 (specification, Clock tree). Every bench run named below passes
+first review, S1 and S2 from a second one, C1 to C8 from a reading of
+the clock-tree plan of release 1.1 (specification, Clock tree), M1 to M6
+from a reading of the four-bin derivative's plan and its locked limits, and
+D1 to D7 from a second reading of that plan as the specification states it
+(specification, Four-bin derivative). Every bench run named below passes
 on the design as it stands, in the CI run of each landing; the clock-tree
 and routing runs are named where they have been made.
 
@@ -215,3 +218,108 @@ and routing runs are named where they have been made.
      - Reasons given in the specification (Clock tree); both power bounds
        are goals of the sign-off configuration, on sign-off's own figures.
      - sign-off's goals check (signoff-07).
+   * - M1
+     - Release 1.1's clock and power targets carried to four bins
+       unscaled: 7,118 registers and a fourth store give about 102 to
+       105 mW and 24 mW on the same recipe, over the 82 and 20 mW goals,
+       and the clock report holds every block to 1,200 hold cells.
+     - serious
+     - ``mhd4``'s own goals in ``signoff/mhd4.toml`` (105 and 25 mW), and
+       its own targets in the clock report (0.30 ns, 250 um, 1,600 cells),
+       taken by the database's block name.
+     - sign-off's goals check and ``make clock-report`` on ``mhd4``
+       (signoff-08).
+   * - M2
+     - A ``NUM_BINS`` switch builds a second macro named ``mhd`` into the
+       released block's outputs, and ``make signoff`` never signs off the
+       four-bin block.
+     - serious
+     - ``mhd4`` is a configuration of its own: top file, design name,
+       build tree, views, feed points, design description and views checks
+       (specification, Names and configuration). ``make test`` and
+       ``make signoff`` run both blocks.
+     - CI on commit ea38725 (both blocks, 6 checks each); the views checks
+       of both blocks (signoff-08).
+   * - M3
+     - Any change to the three-bin netlist's names re-places and re-routes
+       ``mhd``, which then fails ``rebuilt`` and ``record``.
+     - serious
+     - No existing RTL file changes. ``mhd4``'s top file lies outside
+       ``mhd``'s keys, and the shared scripts keep ``mhd``'s path, with the
+       four-bin steps selected by the block's settings.
+     - ``mhd``'s synthesized netlist and placed database are byte-identical
+       to release 1.1's (CI on ea38725); its tree is identical after the
+       pin-centroid procedure was folded; its figures against
+       release 1.1's in the run of record (signoff-08).
+   * - M4
+     - The locked cell ceiling of 108,000 admitted 162,000 synthesized
+       cells.
+     - moderate
+     - ``cells = 65000``, twice the planned 32,500, in the locked limits;
+       the README records the placed count against 32,500.
+     - sign-off's cell count (signoff-08).
+   * - M5
+     - The outline was left to move with each four-bin netlist.
+     - moderate
+     - The outline was derived from the frozen netlist before the first
+       full pass and is held in the floorplan script; a ``die_area_um2``
+       goal binds it.
+     - the floorplan check in CI (55.99%, 3:2); sign-off's goals check
+       (signoff-08).
+   * - M6
+     - The stop tree's reach was given as 1.16 mm, the core height; from
+       the east edge to the sample buffers and ``s_axis_tready`` at the
+       west edge it is 1.74 mm.
+     - moderate
+     - Stop budget derived for 1.74 mm (specification, Stop budget).
+     - the flow's stop report (0.86 ns at the tree, 0.99 ns on the
+       extraction in mhd4-01); sign-off setup at slow (signoff-08).
+   * - D1
+     - The stop budget quotes only an SRAM enable, while a clock-gate
+       enable has 5.7 ns less the gate's lead; with a lead of 1.2 ns and a
+       gate far from the stop register the estimate leaves 0.06 ns.
+     - serious
+     - The budget covers both kinds of endpoint. The flow's stop report
+       times the tree to every gate and SRAM enable with the gates'
+       early clocks, from the tree stage on.
+     - 0.86 ns at the tree and 0.99 ns on the extraction in mhd4-01, to
+       the worst of the gate and SRAM enables; sign-off setup at slow
+       (signoff-08).
+   * - D2
+     - After scan replacement a 171 um band holds about 84,500 um2 of its
+       bin, 67% of its net area, which may push the ACS loop out of it.
+     - moderate
+     - No change: placement is legal, the global route has no overflow,
+       and setup is met.
+     - mhd4-01 (+0.787 ns of setup after the ECO); signoff-08.
+   * - D3
+     - 0.30 ns of spread at slow is 0.13 ns at fast, at the edge of the
+       fast-corner hold tolerance, so more pairs need hold cells.
+     - moderate
+     - No change to the target, which is the plan's: hold is signed off at
+       every corner, and the hold cells have their own bound of 1,600.
+     - sign-off hold at slow and fast; the clock report's hold-cell count
+       (signoff-08).
+   * - D4
+     - ``mhd4``'s targets drop the insertion-delay aim on which the gates'
+       enable budget rests.
+     - minor
+     - Aim of at most 2.1 ns for the mean register added for both blocks.
+     - the clock report's mean arrival (signoff-08).
+   * - D5
+     - Nothing shows that ``mhd`` rebuilt by the changed scripts is still
+       release 1.1.
+     - moderate
+     - As M3.
+     - as M3.
+   * - D6
+     - The names table gives no limits file for ``mhd4``.
+     - minor
+     - ``signoff/mhd4.limits.toml`` named in the table; it is locked.
+     - ``signoff lock``, in CI.
+   * - D7
+     - The four-bin cases sit outside ``tests/cases``.
+     - note
+     - No change: ``tests/cases`` holds the locked three-bin cases
+       unchanged, and the generator writes the four-bin set beside it.
+     - the model's test that the committed vectors equal the generator's.

@@ -1061,6 +1061,9 @@ Names and configuration
    * - sign-off configuration
      - ``signoff/mhd.toml``
      - ``signoff/mhd4.toml``
+   * - the specification's limits, included by the configuration
+     - ``signoff/mhd.limits.toml``
+     - ``signoff/mhd4.limits.toml``
    * - feed points for the static drop
      - ``signoff/mhd_power.toml``
      - ``signoff/mhd4_power.toml``
@@ -1169,10 +1172,30 @@ Clock tree and targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree follows release 1.1's recipe (Clock tree), with a fourth
-gated branch for bin 3. Each bin's branch reaches its band under its own
-store, so the north bins' branches detour round more stores than in
-``mhd``. The block's own targets, on top of every target of the
-requirements, are:
+gated branch for bin 3. The tree builder places bin 3's gate on store 3's
+north edge, as it placed bin 2's in ``mhd``, and hangs some of bin 3's
+registers there on nets from bin 3's band, across the store. On Metal2 to
+Metal5 such a net detours round the store's end (run mhd4-01). Three steps
+are added for the four-bin block, selected by its make settings so that
+``mhd``'s flow is unchanged:
+
+#. Clocks are routed on Metal4 to TopMetal1. Metal4 and Metal5 have about a
+   quarter of Metal2's resistance per micron, so a detour costs less, and
+   the global routes then read the arrivals close to the extraction (run
+   mhd4-02).
+#. A wide leaf whose parent already drives eight loads gets a copy of its
+   driver for each half below the driver, and the split repeats until no
+   leaf spans more than 150 um or three rounds have passed. Each leaf whose
+   parent lies across a store is then taken up its tree to the first
+   buffer on its own side of every store, at most four levels up, and
+   hangs below that buffer's net through a chain of ``sg13g2_buf_16``, one
+   for each level passed over. The leaf sizing then balances the chains
+   with the rest.
+#. On the global routes, the registers more than 0.1 ns before the median
+   leaf are delayed again, and the new nets are routed. The global routes
+   show the detours that the placement parasitics leave out.
+
+The block's own targets, on top of every target of the requirements, are:
 
 .. list-table::
    :header-rows: 1
@@ -1186,6 +1209,11 @@ requirements, are:
      - at most 0.30 ns
      - ``mhd`` met 0.25 ns with 0.1 ps in hand (signoff-07). The four-bin
        die is 13% larger each way, and its tree about 0.2 ns deeper.
+   * - clk insertion delay, mean register
+     - at most 2.1 ns
+     - at most 2.1 ns
+     - the gates' enable budget (Stop budget) counts on a lead of about
+       1.0 ns
    * - longest routed clk leaf net
      - at most 250 um
      - at most 250 um

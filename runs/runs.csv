@@ -28,3 +28,7 @@ cts-07 B,ECO (as A with branch balancing and TopMetal1 clocks),0.800,0.00,0.017,
 cts-07 C,ECO (as B without branch balancing and TopMetal1 clocks),0.747,0.00,0.030,not run,0,not run,not kept,not kept,not kept
 cts-07 D,ECO (C with leaves resized in the ECO),0.753,0.00,-0.010,not run,0,not run,not kept,not kept,not kept
 signoff-07,make signoff from a clean checkout of 89a069e (release 1.1; --release SIGNOFF PASS),0.754,0.00,0.022,14.66,0,0,701922,1037718,41044
+mhd4-01,ECO (four-bin block on release 1.1's clock recipe),0.787,0.00,0.030,not run,0,0,not kept,not kept,53713
+mhd4-02 A,route (wide leaves split under full parents; clocks Metal2 to TopMetal1; early registers delayed on the global routes),not run,not run,not run,not run,0,0,not kept,not kept,not kept
+mhd4-02 C,ECO (as A with clocks on Metal4 to TopMetal1; signoff --only timing electrical power ir),0.703,0.00,0.054,not run,0,0,909492,not kept,not kept
+mhd4-02 D,route stopped (as C with late leaves re-hung on the global routes: EST-0104),not run,not run,not run,not run,0,not run,not kept,not kept,not kept

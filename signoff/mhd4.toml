@@ -152,3 +152,16 @@ max = 25
 [[goal]]
 figure = "power_mw"
 max = 105
+
+# Hand-off views, committed and written again by make views
+[[rebuilt]]
+committed = "views/mhd4.lef"
+built = "build/mhd4/views/mhd4.lef"
+
+[[rebuilt]]
+committed = "views/mhd4_slow.lib"
+built = "build/mhd4/views/mhd4_slow.lib"
+
+[[rebuilt]]
+committed = "views/mhd4_fast.lib"
+built = "build/mhd4/views/mhd4_fast.lib"

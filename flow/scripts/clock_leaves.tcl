@@ -289,3 +289,93 @@ proc mhd_split_wide_leaves {clock limit prefix {full_parents skip}} {
   }
   return $split
 }
+
+# Whether a macro stands between two points, one above it and one below
+proc mhd_macro_between {first second} {
+  lassign $first x0 y0
+  lassign $second x1 y1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {max($x0, $x1) < [$box xMin] || min($x0, $x1) > [$box xMax]} {
+      continue
+    }
+    if {(min($y0, $y1) <= [$box yMin] && max($y0, $y1) >= [$box yMax])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Re-hang leaves whose tree crosses a macro
+# The tree builder ignores the macros, so a leaf on a store's far side from
+# its parent arrives late by the detour round the store. Each leaf later than
+# the limit (any leaf for a negative limit) whose parent lies across a macro
+# is taken up its tree to the first buffer on its own side of every macro,
+# and hung below that buffer's net through a chain of sg13g2_buf_16, one for
+# each level passed over, beside the leaf. Leaves that share that net and
+# level count share one chain. A leaf whose walk passes more levels than
+# the maximum stays. Returns the number of leaves moved; the caller
+# legalizes.
+proc mhd_rehang_late_leaves {clock limit prefix {max_levels 4}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set groups [dict create]
+  foreach leaf [mhd_clock_leaves $clock] {
+    lassign $leaf inst pins
+    if {$limit >= 0 && [lindex [mhd_pins_timing $pins] 0] <= $limit} {
+      continue
+    }
+    set location [$inst getLocation]
+    set net [[$inst findITerm A] getNet]
+    set levels 0
+    while {true} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      if {![mhd_macro_between [[$driver getInst] getLocation] $location]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      incr levels
+    }
+    set loads [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    if {$levels > 0 && $levels <= $max_levels && [$net getFirstOutput] ne "NULL" && $loads < 8} {
+      dict lappend groups [list [$net getName] $levels] $inst
+    }
+  }
+  set moved 0
+  set chain 0
+  dict for {key leaves} $groups {
+    lassign $key net_name levels
+    for {set first 0} {$first < [llength $leaves]} {incr first 8} {
+      set group [lrange $leaves $first [expr {$first + 7}]]
+      set x [tcl::mathop::+ {*}[lmap inst $group {lindex [$inst getLocation] 0}]]
+      set y [tcl::mathop::+ {*}[lmap inst $group {lindex [$inst getLocation] 1}]]
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set source [$block findNet $net_name]
+      for {set level 0} {$level < $levels} {incr level} {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$chain]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        set source [odb::dbNet_create $block ${prefix}_net_$chain]
+        $source setSigType CLOCK
+        [$buffer findITerm X] connect $source
+        incr chain
+      }
+      foreach inst $group {
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $source
+        incr moved
+      }
+      puts "clock leaves: [llength $group] leaves hung below $net_name through $levels buffers"
+    }
+  }
+  return $moved
+}

@@ -94,8 +94,9 @@ puts "cts: [mhd_isolate_tree_registers clk clkisolate] clk registers' nets split
 
 # Split clk leaves whose registers span more than 150 um
 # A leaf over eight registers that span 150 um routes to about 200 um. A tree
-# balanced on the global routes also splits leaves under full parents, and
-# splits again the halves that are still too wide.
+# balanced on the global routes also splits leaves under full parents,
+# splits again the halves that are still too wide, and re-hangs the leaves
+# that lie across a store from their parent.
 if {$tree_balance eq "placement"} {
   puts "cts: [mhd_split_wide_leaves clk 150 clksplitleaf] wide clk leaves split"
 } else {
@@ -104,6 +105,7 @@ if {$tree_balance eq "placement"} {
     detailed_placement
     estimate_parasitics -placement
   }
+  puts "cts: [mhd_rehang_late_leaves clk -1 clkrehang] clk leaves across a store from their parent hung nearer their gate"
 }
 detailed_placement
 estimate_parasitics -placement

@@ -148,8 +148,11 @@ legalize_changed [changed_cells 0]
 set leaves [mhd_fix_clock_leaves 0.19 ecoleaf]
 puts "eco: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_clock_slew]"
 
-# Buffer each load whose own Liberty slew limit is under the flow's target
-# repair_design left an SRAM BIST pin over its 0.60 ns limit on a routed net.
+# Buffer each load whose own Liberty slew limit is under the flow's target,
+# and each SRAM pin over its limit
+# repair_design left an SRAM BIST pin over its 0.60 ns limit on a routed net,
+# and a BIST enable 400 um from its driver over the 1.0 ns that the SRAM's
+# Liberty and the flow target share.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slews [sta::redirect_string_end]
@@ -158,15 +161,15 @@ foreach line [split $slews \n] {
   if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
     continue
   }
-  if {$limit >= 1.0} {
-    continue
-  }
   set pin [sta::find_pin $name]
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
     continue
   }
   set inst [$iterm getInst]
+  if {$limit >= 1.0 && ![[$inst getMaster] isBlock]} {
+    continue
+  }
   lassign [$inst getLocation] x y
   set box [$iterm getBBox]
   set dbu [$block getDbUnitsPerMicron]

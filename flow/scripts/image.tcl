@@ -49,7 +49,7 @@ if {[dict exists $unit_cells bin3]} {
   dict for {unit style} $units {
     dict set with_bin3 $unit $style
     if {$unit eq "bin2"} {
-      dict set with_bin3 bin3 {6 #000000 "bin 3"}
+      dict set with_bin3 bin3 {6 #8a2f8b "bin 3"}
     }
   }
   set units $with_bin3

@@ -25,6 +25,8 @@ lappend lines "\[power\]"
 foreach {net_name offset} $offsets {
   set net [$block findNet $net_name]
   set centres {}
+  set strap_bottom $die_top
+  set strap_top $die_bottom
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} {
@@ -32,6 +34,8 @@ foreach {net_name offset} $offsets {
       }
       if {[$shape getDY] > [$shape getDX]} {
         lappend centres [expr {double([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+        set strap_bottom [expr {min($strap_bottom, double([$shape yMin]) / $dbu)}]
+        set strap_top [expr {max($strap_top, double([$shape yMax]) / $dbu)}]
       }
     }
   }
@@ -41,8 +45,13 @@ foreach {net_name offset} $offsets {
   }
 
   # Cross them with the assumed TopMetal2 straps
+  # A chip strap over the die's margin, beyond the ends of the block's
+  # straps, feeds nothing.
   set points {}
   for {set y [expr {$die_bottom + $offset}]} {$y < $die_top} {set y [expr {$y + $strap_pitch}]} {
+    if {$y < $strap_bottom || $y > $strap_top} {
+      continue
+    }
     foreach x $centres {
       lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
     }

@@ -10,9 +10,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
 
 # Route signals up to TopMetal1 and clocks on the block's clock layers
-# A clock net that crosses a store on Metal2 to Metal5 must detour round the
-# store's end, since the store blocks Metal1 to Metal4 and Metal5 runs east to
-# west. The four-bin block's clocks may take TopMetal1 straight across.
+# A clock net that crosses a store must detour round the store's end, since
+# the store blocks Metal1 to Metal4 and Metal5 runs east to west. The
+# four-bin block's clocks take Metal4 to TopMetal1, whose lower resistance
+# makes the detours cheaper, and which the global routes then read close to
+# the extraction.
 set clock_layers [expr {[info exists ::env(MHD_CLOCK_LAYERS)] ? $::env(MHD_CLOCK_LAYERS) : "Metal2-Metal5"}]
 set_routing_layers -signal Metal2-TopMetal1 -clock $clock_layers
 
@@ -63,6 +65,7 @@ if {[info exists ::env(MHD_TREE_BALANCE)] && $::env(MHD_TREE_BALANCE) eq "global
   set arrivals [lmap leaf [mhd_clock_leaves clk] {lindex [mhd_pins_timing [lindex $leaf 1]] 0}]
   set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
   global_route -start_incremental
+  detailed_placement
   set early [mhd_delay_early_clock_pins clk [expr {$median - 0.1}] sg13g2_buf_2 grtearly 1 0]
   detailed_placement
   global_route -end_incremental

@@ -99,9 +99,10 @@ configuration is in place: the top file `rtl/mhd4/mhd4.sv`, `design_mhd4.json`,
 `signoff/mhd4.toml` with the locked `signoff/mhd4.limits.toml`, the four-bin
 cases in `tests/cases4` and the frozen outline of 1759.68 x 1175.58 um.
 `make DESIGN=mhd4 <stage>` builds it under `build/mhd4`, and `make test` and
-`make signoff` cover both blocks. `mhd4` is not signed off yet, and its
-clock-tree targets are not met on its first routed pass. `mhd` stays as
-released in 1.1.
+`make signoff` cover both blocks. `mhd4` is not signed off yet. Its clk
+register arrival spread stays over its 0.30 ns target on every recipe tried
+(best 0.350 ns, runs mhd4-01 and mhd4-02), and stands in `signoff/pending`.
+`mhd` stays as released in 1.1.
 
 ## Releases
 
