@@ -227,8 +227,9 @@ and routing runs are named where they have been made.
      - ``mhd4``'s own goals in ``signoff/mhd4.toml`` (105 and 25 mW), and
        its own targets in the clock report (0.30 ns, 250 um, 1,600 cells),
        taken by the database's block name.
-     - sign-off's goals check and ``make clock-report`` on ``mhd4``
-       (signoff-08).
+     - sign-off's goals check and the clock report on ``mhd4``'s trial
+       mhd4-02 E (power 104.5 mW met, clock power 25.06 mW and spread
+       0.350 ns missed, both in the pending list).
    * - M2
      - A ``NUM_BINS`` switch builds a second macro named ``mhd`` into the
        released block's outputs, and ``make signoff`` never signs off the
@@ -239,7 +240,9 @@ and routing runs are named where they have been made.
        (specification, Names and configuration). ``make test`` and
        ``make signoff`` run both blocks.
      - CI on commit ea38725 (both blocks, 6 checks each); the views checks
-       of both blocks (signoff-08).
+       on ``mhd``'s release 1.1 database, unchanged, and on ``mhd4``'s placed
+       database. The clean-checkout ``make signoff`` of both blocks has not
+       finished yet.
    * - M3
      - Any change to the three-bin netlist's names re-places and re-routes
        ``mhd``, which then fails ``rebuilt`` and ``record``.
@@ -249,23 +252,24 @@ and routing runs are named where they have been made.
        four-bin steps selected by the block's settings.
      - ``mhd``'s synthesized netlist and placed database are byte-identical
        to release 1.1's (CI on ea38725); its tree is identical after the
-       pin-centroid procedure was folded; its figures against
-       release 1.1's in the run of record (signoff-08).
+       pin-centroid procedure was folded. The comparison of the routed
+       layout in a clean-checkout ``make signoff`` is still open.
    * - M4
      - The locked cell ceiling of 108,000 admitted 162,000 synthesized
        cells.
      - moderate
      - ``cells = 65000``, twice the planned 32,500, in the locked limits;
        the README records the placed count against 32,500.
-     - sign-off's cell count (signoff-08).
+     - sign-off's size check on ``mhd4``'s synthesized netlist, 47,261
+       cells (trial mhd4-02 C).
    * - M5
      - The outline was left to move with each four-bin netlist.
      - moderate
      - The outline was derived from the frozen netlist before the first
        full pass and is held in the floorplan script; a ``die_area_um2``
        goal binds it.
-     - the floorplan check in CI (55.99%, 3:2); sign-off's goals check
-       (signoff-08).
+     - the floorplan check in CI (55.99%, 3:2); the views check of the
+       abstract's size against the goal.
    * - M6
      - The stop tree's reach was given as 1.16 mm, the core height; from
        the east edge to the sample buffers and ``s_axis_tready`` at the
@@ -273,7 +277,8 @@ and routing runs are named where they have been made.
      - moderate
      - Stop budget derived for 1.74 mm (specification, Stop budget).
      - the flow's stop report (0.86 ns at the tree, 0.99 ns on the
-       extraction in mhd4-01); sign-off setup at slow (signoff-08).
+       extraction in mhd4-01); sign-off setup at slow (+0.694 ns, trial
+       mhd4-02 E).
    * - D1
      - The stop budget quotes only an SRAM enable, while a clock-gate
        enable has 5.7 ns less the gate's lead; with a lead of 1.2 ns and a
@@ -284,28 +289,29 @@ and routing runs are named where they have been made.
        early clocks, from the tree stage on.
      - 0.86 ns at the tree and 0.99 ns on the extraction in mhd4-01, to
        the worst of the gate and SRAM enables; sign-off setup at slow
-       (signoff-08).
+       (trial mhd4-02 E).
    * - D2
      - After scan replacement a 171 um band holds about 84,500 um2 of its
        bin, 67% of its net area, which may push the ACS loop out of it.
      - moderate
      - No change: placement is legal, the global route has no overflow,
        and setup is met.
-     - mhd4-01 (+0.787 ns of setup after the ECO); signoff-08.
+     - mhd4-01 (+0.787 ns of setup after the ECO); trial mhd4-02 E
+       (+0.694 ns).
    * - D3
      - 0.30 ns of spread at slow is 0.13 ns at fast, at the edge of the
        fast-corner hold tolerance, so more pairs need hold cells.
      - moderate
      - No change to the target, which is the plan's: hold is signed off at
        every corner, and the hold cells have their own bound of 1,600.
-     - sign-off hold at slow and fast; the clock report's hold-cell count
-       (signoff-08).
+     - sign-off hold at slow and fast (+0.050 ns at fast, trial mhd4-02 E);
+       the clock report's hold-cell count (1,136 before the ECO).
    * - D4
      - ``mhd4``'s targets drop the insertion-delay aim on which the gates'
        enable budget rests.
      - minor
      - Aim of at most 2.1 ns for the mean register added for both blocks.
-     - the clock report's mean arrival (signoff-08).
+     - the clock report's mean arrival (1.833 ns, trial mhd4-02 E).
    * - D5
      - Nothing shows that ``mhd`` rebuilt by the changed scripts is still
        release 1.1.

@@ -274,3 +274,46 @@ What the views leave out
 - The GDS carries metal fill for the kit's windowed density rules, but no
   Activ or GatPoly fill. The fill keeps 0.5 um from other shapes on Metal1
   to Metal5 and 4.9 um on TopMetal1, and none from the outline.
+
+The four-bin block
+------------------
+
+``mhd4`` is the same detector with four bins and six SRAMs, hardened as a
+block of its own of 1759.68 x 1175.58 um. Choose it when the receiver needs
+the wider frequency range of four bins, and ``mhd`` when three bins cover
+it: ``mhd4`` costs 28% more area and about 25% more power (104.5 mW
+against 79.7 mW at typical on the workload). Both blocks take the same
+clocks, budgets and chip guarantees, and both sustain 512 cycles per
+256-symbol burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mhd``
+     - ``mhd4``
+   * - outline
+     - 1556.16 x 1035.72 um
+     - 1759.68 x 1175.58 um
+   * - ``bist_en``
+     - 5 bits: sample buffers on bits 0 and 1, bin b's store on bit 2+b
+     - 6 bits, the same rule
+   * - scan chains
+     - 8 of 695 registers
+     - 8 of 889 or 890 registers
+   * - pins
+     - as listed under Pins and budgets
+     - the same edges, layers and segments; one more south pin
+   * - supply straps
+     - 20 VDD and 21 VSS
+     - 23 of each, same width and pitch
+   * - views
+     - ``views/mhd.*``, ``build/views``
+     - ``build/mhd4/views`` after ``make DESIGN=mhd4 views``, named
+       ``mhd4.*``
+
+``mhd4`` is not signed off yet. Its views are written by the same scripts as
+``mhd``'s, so its LEF carries the same antenna figures and its Liberty
+models the same content, but no view of a routed ``mhd4`` is committed, and
+its layer densities are not measured yet. Its clock power and register
+arrival spread miss the block's own targets (README).

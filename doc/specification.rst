@@ -552,7 +552,13 @@ a block. The kit's global density minimums hold for a whole chip and are
 judged there, after the chip's fill and its TopMetal2 grid (integration
 notes, Layout density). Release 1.0 is commit 722c508, whose run of record
 signoff-06 ended in SIGNOFF PASS, and release 1.1 is commit 89a069e, with
-run of record signoff-07.
+run of record signoff-07. The four-bin block ``mhd4`` (Four-bin derivative)
+is not signed off yet.
+
+The same bench serves both blocks. The defines ``MHD_NUM_BINS``, ``MHD_TOP``
+and ``MHD_CASES`` select the bin count, the top module and the case folder,
+and without them the bench is the three-bin one. The model's generator
+writes the four-bin cases into ``tests/cases4`` (``--bins 4``).
 
 Three drawn mutants survive the bench, and no test at the ports can show
 them, for the reasons below. A fourth, which lets the status word reload

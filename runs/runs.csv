@@ -32,3 +32,4 @@ mhd4-01,ECO (four-bin block on release 1.1's clock recipe),0.787,0.00,0.030,not 
 mhd4-02 A,route (wide leaves split under full parents; clocks Metal2 to TopMetal1; early registers delayed on the global routes),not run,not run,not run,not run,0,0,not kept,not kept,not kept
 mhd4-02 C,ECO (as A with clocks on Metal4 to TopMetal1; signoff --only timing electrical power ir),0.703,0.00,0.054,not run,0,0,909492,not kept,not kept
 mhd4-02 D,route stopped (as C with late leaves re-hung on the global routes: EST-0104),not run,not run,not run,not run,0,not run,not kept,not kept,not kept
+mhd4-02 E,ECO (as C with leaves across a store re-hung at the tree; commit 2aa2fb3's flow; signoff --only timing electrical power ir clocks),0.694,0.00,0.050,14.11,0,0,not kept,not kept,not kept

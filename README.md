@@ -7,6 +7,8 @@ runs an eight-state carrier-phase trellis forward and backward. The merge
 turns the bins' results into one 6-bit LLR a symbol, sent in reverse symbol
 order. The block is built with three bins (`NUM_BINS = 3`) and five SRAM
 macros: two 256x16 sample buffers and one 256x64 forward-metric store a bin.
+A four-bin derivative, `mhd4`, with six SRAMs and a wider frequency range,
+is the same RTL hardened as a second flat block; it is not signed off yet.
 
 ![mhd after placement, cells coloured by unit](runs/mhd_units.png)
 
@@ -79,7 +81,8 @@ scan stitching, clock tree, routing, a setup, hold and electrical ECO, metal
 fill and GDS to the hand-off views, with antenna figures in the LEF abstract;
 `make signoff`; the scan-shift and four-state simulations; RTL freeze; the
 correlation of the flow's timing with sign-off (runs correlate-01 and
-route-05). `signoff/pending` is empty.
+route-05). For `mhd`, `signoff/pending` holds no row; its two rows are
+`mhd4`'s.
 
 Not checked by the block: the kit's global density minimums (Activ, Metal2
 and Metal3 at 35%, TopMetal2 at 25%), which the chip's fill and TopMetal2
@@ -89,20 +92,55 @@ Weaknesses that no check fails: the spread meets its target with 0.1 ps in
 hand, the worst hold slack is 0.021 ns, and the flow balances the tree on
 placement parasitics, which read clock nets that cross a store more briefly
 than they route (cts-07). Bin 2's clock gate stands in bin 1's band, where the
-tree builder puts it.
+tree builder puts it. The mutant survivors of the four-bin draw are at the
+bar (26 of 30): two more tests that would catch survivors at four bins are
+held back, because this release keeps `mhd`'s bench as released apart from
+its parameterization.
 
-## Four-bin derivative, in progress
+## Four-bin derivative `mhd4`, in progress
 
 Release 1.2 adds `mhd4`, the same RTL at four bins with six SRAMs, as a
 second flat block beside `mhd` (specification, Four-bin derivative). Its
-configuration is in place: the top file `rtl/mhd4/mhd4.sv`, `design_mhd4.json`,
-`signoff/mhd4.toml` with the locked `signoff/mhd4.limits.toml`, the four-bin
-cases in `tests/cases4` and the frozen outline of 1759.68 x 1175.58 um.
-`make DESIGN=mhd4 <stage>` builds it under `build/mhd4`, and `make test` and
-`make signoff` cover both blocks. `mhd4` is not signed off yet. Its clk
-register arrival spread stays over its 0.30 ns target on every recipe tried
-(best 0.350 ns, runs mhd4-01 and mhd4-02), and stands in `signoff/pending`.
-`mhd` stays as released in 1.1.
+configuration is the top file `rtl/mhd4/mhd4.sv`, `design_mhd4.json`,
+`signoff/mhd4.toml` with the locked `signoff/mhd4.limits.toml`, the
+four-bin cases in `tests/cases4` and the frozen outline of
+1759.68 x 1175.58 um. `make DESIGN=mhd4 <stage>` builds it under
+`build/mhd4`, and `make test` and `make signoff` cover both blocks. `mhd`
+stays as released in 1.1: its synthesized netlist and placed database are
+byte-identical to release 1.1's on the current flow (CI of ea38725).
+
+`mhd4` is **not signed off**. No clean-checkout `make signoff` of both
+blocks has finished yet, its views are not committed, and two of its
+targets are missed on the current flow (commit 2aa2fb3), as `signoff/pending`
+lists. The figures below are those of trial mhd4-02 E, which ran that flow
+from the first pass's placement, with sign-off's timing, electrical, power,
+clock and drop checks on its ECO database (no GDS, DRC or LVS, and no
+function checks on it; the bench, coverage and mutants pass at four bins in
+CI).
+
+| Figure | Target | `mhd` (release 1.1, signoff-07) | `mhd4` (trial mhd4-02 E) |
+| --- | --- | --- | --- |
+| setup at slow (typical, fast) | slack >= 0 | +0.754 (+2.43, +2.92) ns | +0.694 (+2.42, +2.87) ns |
+| hold at slow, typical, fast, both modes | slack >= 0 | +0.026, +0.021, +0.022 ns | +0.164, +0.097, +0.050 ns |
+| scan shift setup | slack >= 0 | +14.66 ns | +14.11 ns |
+| cycles per 256-symbol burst | at most 540 | 512 | 512 (bench, CI) |
+| static drop per rail | within 3% | 0.09% | 0.17% (2.1 mV), own feed points |
+| clk register arrival spread at slow | 0.25 ns (`mhd`), 0.30 ns (`mhd4`) | 0.2499 ns | **0.350 ns, missed** |
+| longest routed clk leaf net | at most 250 um | 228 um | 201 um (before the ECO) |
+| hold delay cells | 1,200 (`mhd`), 1,600 (`mhd4`) | 916 | 1,136 (before the ECO) |
+| `power_mw`, typical, workload | 82 (`mhd`), 105 mW (`mhd4`) | 79.7 mW | 104.5 mW |
+| `clock_power_mw`, typical, workload | 20 (`mhd`), 25 mW (`mhd4`) | 18.9 mW | **25.06 mW, missed** |
+| clock slew at typical | 150 ps | 113 ps | 111 ps |
+| die | frozen 3:2 outline | 1556.16 x 1035.72 um | 1759.68 x 1175.58 um |
+| cells as placed | planned 32,500 | 41,044 | 50,747 at placement, 53,713 routed (mhd4-01) |
+
+Four recipes missed the spread (mhd4-01 at 0.449 ns, and mhd4-02 A, C and E).
+What limits it now are the halves of wide leaves that the split hung one
+level deeper in bin 0, and a few early leaves in bin 1. The added clock
+buffers also take the clock power 0.06 mW over its goal. What stays open
+for release 1.2: the clean-checkout `make signoff` of both blocks, `mhd4`'s
+views and `[[rebuilt]]` check, its run of record and pictures, its
+integration notes, and the two missed targets.
 
 ## Releases
 
@@ -155,15 +193,18 @@ signed off.
 make test
 ```
 
-runs the model's tests, the bench with coverage and mutants under
-`signoff`, the flow through placement with its constraint checks, the
-floorplan and scan-chain check, `signoff run --early` on the placed database,
-the four-state simulation and the scan shift through the placed chains. CI
-runs the same command, in about 7 minutes on this machine.
+runs the model's tests, and for each block, `mhd` and `mhd4` side by side,
+the bench with coverage and mutants under `signoff`, the flow through
+placement with its constraint checks, the floorplan and scan-chain check,
+`signoff run --early` on the placed database, the four-state simulation and
+the scan shift through the placed chains. Each block's log is
+`build/test_<block>.log`. CI runs the same command, in about 8 minutes on
+this machine.
 
 `make signoff` builds everything from a clean checkout to the filled GDS,
 the hand-off views and the pictures, and runs the whole sign-off with
 `--record`, the gate-level scan-shift simulation of the routed netlist, the
-four-state simulation and the clock report. It takes about an hour at eight
-threads. `NUM_BINS=N`
-builds another bin count beside the frozen one.
+four-state simulation and the clock report, for both blocks side by side
+(logs `build/signoff_mhd.log` and `build/signoff_mhd4.log`). Only `mhd4`
+records its figures; `mhd`'s record check compares with release 1.1's. It
+takes about an hour and a half at eight threads a block.
