@@ -33,3 +33,4 @@ mhd4-02 A,route (wide leaves split under full parents; clocks Metal2 to TopMetal
 mhd4-02 C,ECO (as A with clocks on Metal4 to TopMetal1; signoff --only timing electrical power ir),0.703,0.00,0.054,not run,0,0,909492,not kept,not kept
 mhd4-02 D,route stopped (as C with late leaves re-hung on the global routes: EST-0104),not run,not run,not run,not run,0,not run,not kept,not kept,not kept
 mhd4-02 E,ECO (as C with leaves across a store re-hung at the tree; commit 2aa2fb3's flow; signoff --only timing electrical power ir clocks),0.694,0.00,0.050,14.11,0,0,not kept,not kept,not kept
+signoff-08,make signoff from a clean checkout of 2aa2fb3 (mhd: rebuilt header only; mhd4: clock power goal missed; no --release),0.694 (mhd4),0.00,0.050 (mhd4),14.11 (mhd4),0,0,910299 (mhd4),not kept,53776 (mhd4)

@@ -109,10 +109,14 @@ four-bin cases in `tests/cases4` and the frozen outline of
 stays as released in 1.1: its synthesized netlist and placed database are
 byte-identical to release 1.1's on the current flow (CI of ea38725).
 
-`mhd4` is **not signed off**. No clean-checkout `make signoff` of both
-blocks has finished yet, its views are not committed, and two of its
-targets are missed on the current flow (commit 2aa2fb3), as `signoff/pending`
-lists. The figures below are those of trial mhd4-02 E, which ran that flow
+`mhd4` is **not signed off**. The clean-checkout `make signoff` of both
+blocks on commit 2aa2fb3 (run signoff-08) passed every check of `mhd4` but
+`rebuilt` (its views, committed after the run) and the clock power goal,
+and gave exactly trial mhd4-02 E's figures. `--release` was not run. Two of
+`mhd4`'s targets are missed, as `signoff/pending` lists. In the same run
+`mhd`'s netlist and ECO layout were byte-identical to release 1.1's and its
+`record` check passed; only the views' header line changed, and the views
+are committed again. The figures below are those of trial mhd4-02 E, which ran that flow
 from the first pass's placement, with sign-off's timing, electrical, power,
 clock and drop checks on its ECO database (no GDS, DRC or LVS, and no
 function checks on it; the bench, coverage and mutants pass at four bins in
@@ -138,9 +142,10 @@ Four recipes missed the spread (mhd4-01 at 0.449 ns, and mhd4-02 A, C and E).
 What limits it now are the halves of wide leaves that the split hung one
 level deeper in bin 0, and a few early leaves in bin 1. The added clock
 buffers also take the clock power 0.06 mW over its goal. What stays open
-for release 1.2: the clean-checkout `make signoff` of both blocks, `mhd4`'s
-views and `[[rebuilt]]` check, its run of record and pictures, its
-integration notes, and the two missed targets.
+for release 1.2: `signoff run --release` on both blocks, and the two missed
+targets. Pictures of signoff-08: [runs/mhd4_units.png](runs/mhd4_units.png),
+[runs/mhd4_route.png](runs/mhd4_route.png),
+[runs/mhd4_clock.png](runs/mhd4_clock.png).
 
 ## Releases
 
