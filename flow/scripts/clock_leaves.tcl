@@ -109,8 +109,13 @@ proc mhd_pins_timing {pins} {
 # Every leaf driver tries each size, and keeps the one that brings its
 # registers' latest arrival nearest the median leaf while their slew stays
 # within the limit. A smaller driver loads its parent less, so on a long parent
-# net it can be the faster one. Returns {resized leaves median}.
-proc mhd_size_clock_leaves {clock slew_limit sizes} {
+# net it can be the faster one. With a tolerance (ns) given, each leaf takes
+# instead the smallest size whose arrival lies within the tolerance of the
+# best one's distance from the median: the tree builder's sg13g2_buf_16 leaves
+# otherwise stay wherever no other size is nearer, at twice sg13g2_buf_8's
+# internal power. The sizes are listed smallest first. Returns
+# {resized leaves median}.
+proc mhd_size_clock_leaves {clock slew_limit sizes {tolerance -1}} {
   set leaves [mhd_clock_leaves $clock]
   set arrivals [lmap leaf $leaves {lindex [mhd_pins_timing [lindex $leaf 1]] 0}]
   set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
@@ -119,17 +124,44 @@ proc mhd_size_clock_leaves {clock slew_limit sizes} {
     lassign $leaf inst pins
     set original [[$inst getMaster] getName]
     lassign [mhd_pins_timing $pins] late slew
-    set best $original
-    set best_error [expr {$slew <= $slew_limit ? abs($late - $median) : 1e9}]
-    foreach size $sizes {
-      if {$size eq $original} {
-        continue
+    if {$tolerance >= 0} {
+      set errors [dict create]
+      if {$slew <= $slew_limit} {
+        dict set errors $original [expr {abs($late - $median)}]
       }
-      replace_cell [get_cells [$inst getName]] $size
-      lassign [mhd_pins_timing $pins] late slew
-      if {$slew <= $slew_limit && abs($late - $median) < $best_error - 0.005} {
-        set best $size
-        set best_error [expr {abs($late - $median)}]
+      foreach size $sizes {
+        if {$size eq $original} {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] $size
+        lassign [mhd_pins_timing $pins] late slew
+        if {$slew <= $slew_limit} {
+          dict set errors $size [expr {abs($late - $median)}]
+        }
+      }
+      set best $original
+      if {[dict size $errors]} {
+        set least [tcl::mathfunc::min {*}[dict values $errors]]
+        foreach size $sizes {
+          if {[dict exists $errors $size] && [dict get $errors $size] <= $least + $tolerance} {
+            set best $size
+            break
+          }
+        }
+      }
+    } else {
+      set best $original
+      set best_error [expr {$slew <= $slew_limit ? abs($late - $median) : 1e9}]
+      foreach size $sizes {
+        if {$size eq $original} {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] $size
+        lassign [mhd_pins_timing $pins] late slew
+        if {$slew <= $slew_limit && abs($late - $median) < $best_error - 0.005} {
+          set best $size
+          set best_error [expr {abs($late - $median)}]
+        }
       }
     }
     replace_cell [get_cells [$inst getName]] $best
@@ -145,17 +177,27 @@ proc mhd_size_clock_leaves {clock slew_limit sizes} {
 # not bring them up, get a buffer of their own at their centroid, and a second
 # round takes the pins that are still early. On the global routes the caller
 # asks for one round without the placement estimate, and routes the new nets.
-# Returns the number of buffers.
-proc mhd_delay_early_clock_pins {clock floor cell prefix {rounds 2} {estimate 1}} {
+# With whole_net set, every register of a net with an early register goes
+# below the buffer, since the registers left on a net that loses some of its
+# load arrive earlier still. Returns the number of buffers.
+proc mhd_delay_early_clock_pins {clock floor cell prefix {rounds 2} {estimate 1} {whole_net 0}} {
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
     set early [dict create]
+    set registers [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
       if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         continue
       }
+      set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+      dict lappend registers $net_name $pin
       if {[get_property $pin arrival_max_rise] < $floor} {
-        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        dict lappend early $net_name $pin
+      }
+    }
+    if {$whole_net} {
+      dict for {net_name pins} $early {
+        dict set early $net_name [dict get $registers $net_name]
       }
     }
     dict for {net_name pins} $early {

@@ -96,7 +96,8 @@ puts "cts: [mhd_isolate_tree_registers clk clkisolate] clk registers' nets split
 # A leaf over eight registers that span 150 um routes to about 200 um. A tree
 # balanced on the global routes also splits leaves under full parents,
 # splits again the halves that are still too wide, and re-hangs the leaves
-# that lie across a store from their parent.
+# that lie across a store from their parent. Splitting under full parents in
+# the first round only left a leaf of 361 um (trial mhd4-03 V1).
 if {$tree_balance eq "placement"} {
   puts "cts: [mhd_split_wide_leaves clk 150 clksplitleaf] wide clk leaves split"
 } else {
@@ -112,8 +113,11 @@ estimate_parasitics -placement
 
 # Size the clk leaf drivers for their loads and arrivals
 # The leaves keep 0.15 ns at slow, under the flow's clock-pin target of
-# 0.19 ns, for the routed wires.
-lassign [mhd_size_clock_leaves clk 0.15 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] resized leaves median
+# 0.19 ns, for the routed wires. A tree balanced on the global routes takes
+# the smallest driver within 0.02 ns of the best arrival, for clock power.
+set size_tolerance [expr {$tree_balance eq "placement" ? -1 : 0.02}]
+lassign [mhd_size_clock_leaves clk 0.15 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $size_tolerance] \
+  resized leaves median
 puts "cts: $resized of $leaves clk leaf drivers resized toward the median late arrival of $median ns"
 estimate_parasitics -placement
 
