@@ -14,16 +14,16 @@ mhd,synth_cells,36098
 mhd,timed_endpoints,25558
 mhd,wire_length_um,2.18873e+06
 mhd4,bench_burst_cycles,512
-mhd4,cell_area_um2,910299
+mhd4,cell_area_um2,903190
 mhd4,core_area_um2,2.0153e+06
 mhd4,die_area_um2,2.06864e+06
 mhd4,excepted_endpoints,2020
 mhd4,exceptions,18
-mhd4,hold_slack_ns,0.049995
+mhd4,hold_slack_ns,0.053506
 mhd4,max_delays_ns,27.2727
 mhd4,period_ns,7.2727
-mhd4,power_mw,104.516
-mhd4,setup_slack_ns,0.694182
+mhd4,power_mw,101.273
+mhd4,setup_slack_ns,0.663078
 mhd4,synth_cells,47261
 mhd4,timed_endpoints,32538
-mhd4,wire_length_um,2.92932e+06
+mhd4,wire_length_um,2.91932e+06
