@@ -1182,8 +1182,8 @@ gated branch for bin 3. The tree builder places bin 3's gate on store 3's
 north edge, as it placed bin 2's in ``mhd``, and hangs some of bin 3's
 registers there on nets from bin 3's band, across the store. On Metal2 to
 Metal5 such a net detours round the store's end (run mhd4-01). Three steps
-are added for the four-bin block, selected by its make settings so that
-``mhd``'s flow is unchanged:
+are added for the four-bin block, and two more for its power and its
+spread, selected by its make settings so that ``mhd``'s flow is unchanged:
 
 #. Clocks are routed on Metal4 to TopMetal1. Metal4 and Metal5 have about a
    quarter of Metal2's resistance per micron, so a detour costs less, and
@@ -1200,6 +1200,18 @@ are added for the four-bin block, selected by its make settings so that
 #. On the global routes, the registers more than 0.1 ns before the median
    leaf are delayed again, and the new nets are routed. The global routes
    show the detours that the placement parasitics leave out.
+#. The leaf sizing takes the smallest driver whose registers' latest
+   arrival lies within 0.02 ns of the best size's distance from the median
+   leaf. Without it, the tree builder's ``sg13g2_buf_16`` stayed on every
+   leaf where no other size came nearer, at twice ``sg13g2_buf_8``'s
+   internal power, and clock power missed its target (25.06 mW, trial
+   mhd4-02 E; 21.56 mW with the step, mhd4-03 V2).
+#. The ECO balances the registers again on the extraction. A leaf whose
+   latest register arrives over 0.15 ns after the median register takes
+   the larger driver that brings it nearest the median within the flow's
+   0.19 ns clock-pin slew target, and every register of a net with a
+   register over 0.10 ns before the median goes below a new
+   ``sg13g2_buf_2``, ahead of the ECO's hold repair (mhd4-03 E5).
 
 The block's own targets, on top of every target of the requirements, are:
 

@@ -34,3 +34,7 @@ mhd4-02 C,ECO (as A with clocks on Metal4 to TopMetal1; signoff --only timing el
 mhd4-02 D,route stopped (as C with late leaves re-hung on the global routes: EST-0104),not run,not run,not run,not run,0,not run,not kept,not kept,not kept
 mhd4-02 E,ECO (as C with leaves across a store re-hung at the tree; commit 2aa2fb3's flow; signoff --only timing electrical power ir clocks),0.694,0.00,0.050,14.11,0,0,not kept,not kept,not kept
 signoff-08,make signoff from a clean checkout of 2aa2fb3 (mhd: rebuilt header only; mhd4: clock power goal missed; no --release),0.694 (mhd4),0.00,0.050 (mhd4),14.11 (mhd4),0,0,910299 (mhd4),not kept,53776 (mhd4)
+mhd4-03 V1,ECO (leaf sizing within 0.02 ns for power; full-parent split in round 1 only; signoff --only),0.903,0.00,0.066,14.11,0,0,not kept,not kept,not kept
+mhd4-03 V2,ECO (as V1 with the full-parent split in every round; signoff --only),0.663,0.00,0.053,14.25,0,0,not kept,not kept,not kept
+mhd4-03 V3,ECO (as V1 with a sizing tolerance of 0.04 ns; signoff --only),0.747,0.00,0.054,not kept,0,0,not kept,not kept,not kept
+mhd4-03 E5,ECO on V2's routing (late leaves resized and early nets buffered on the extraction; signoff --only),0.663,0.00,0.054,14.22,0,0,not kept,not kept,not kept
