@@ -227,9 +227,11 @@ and routing runs are named where they have been made.
      - ``mhd4``'s own goals in ``signoff/mhd4.toml`` (105 and 25 mW), and
        its own targets in the clock report (0.30 ns, 250 um, 1,600 cells),
        taken by the database's block name.
-     - sign-off's goals check and the clock report on ``mhd4``'s trial
-       mhd4-02 E (power 104.5 mW met, clock power 25.06 mW and spread
-       0.350 ns missed, both in the pending list).
+     - sign-off's goals check and the clock report on ``mhd4`` in the run
+       of record signoff-09: power 101.3 mW, clock power 21.8 mW, spread
+       0.267 ns, longest leaf 180 um and 1,158 hold cells, all met. Trial
+       mhd4-02 E had missed clock power (25.06 mW) and spread (0.350 ns),
+       which mhd4-03 closed.
    * - M2
      - A ``NUM_BINS`` switch builds a second macro named ``mhd`` into the
        released block's outputs, and ``make signoff`` never signs off the
@@ -239,10 +241,9 @@ and routing runs are named where they have been made.
        build tree, views, feed points, design description and views checks
        (specification, Names and configuration). ``make test`` and
        ``make signoff`` run both blocks.
-     - CI on commit ea38725 (both blocks, 6 checks each); the views checks
-       on ``mhd``'s release 1.1 database, unchanged, and on ``mhd4``'s placed
-       database. The clean-checkout ``make signoff`` of both blocks has not
-       finished yet.
+     - CI on commit ea38725 and later (both blocks, 6 checks each); the
+       clean-checkout ``make signoff`` of both blocks (signoff-09), with
+       ``signoff run --release`` on each configuration.
    * - M3
      - Any change to the three-bin netlist's names re-places and re-routes
        ``mhd``, which then fails ``rebuilt`` and ``record``.
@@ -250,10 +251,11 @@ and routing runs are named where they have been made.
      - No existing RTL file changes. ``mhd4``'s top file lies outside
        ``mhd``'s keys, and the shared scripts keep ``mhd``'s path, with the
        four-bin steps selected by the block's settings.
-     - ``mhd``'s synthesized netlist and placed database are byte-identical
-       to release 1.1's (CI on ea38725); its tree is identical after the
-       pin-centroid procedure was folded. The comparison of the routed
-       layout in a clean-checkout ``make signoff`` is still open.
+     - In signoff-09 (clean checkout of 9999c4d), ``mhd``'s synthesized
+       netlist, placed, clock-tree and routed databases and ECO DEF are
+       byte-identical to release 1.1's (``cmp``), and its ``record`` check
+       passed without re-recording. Its views differ only in the header's
+       commit line.
    * - M4
      - The locked cell ceiling of 108,000 admitted 162,000 synthesized
        cells.
@@ -261,7 +263,7 @@ and routing runs are named where they have been made.
      - ``cells = 65000``, twice the planned 32,500, in the locked limits;
        the README records the placed count against 32,500.
      - sign-off's size check on ``mhd4``'s synthesized netlist, 47,261
-       cells (trial mhd4-02 C).
+       cells; 53,845 placed (signoff-09).
    * - M5
      - The outline was left to move with each four-bin netlist.
      - moderate
@@ -277,8 +279,8 @@ and routing runs are named where they have been made.
      - moderate
      - Stop budget derived for 1.74 mm (specification, Stop budget).
      - the flow's stop report (0.86 ns at the tree, 0.99 ns on the
-       extraction in mhd4-01); sign-off setup at slow (+0.694 ns, trial
-       mhd4-02 E).
+       extraction in mhd4-01); sign-off setup at slow (+0.663 ns,
+       signoff-09).
    * - D1
      - The stop budget quotes only an SRAM enable, while a clock-gate
        enable has 5.7 ns less the gate's lead; with a lead of 1.2 ns and a
@@ -289,29 +291,30 @@ and routing runs are named where they have been made.
        early clocks, from the tree stage on.
      - 0.86 ns at the tree and 0.99 ns on the extraction in mhd4-01, to
        the worst of the gate and SRAM enables; sign-off setup at slow
-       (trial mhd4-02 E).
+       (+0.663 ns, signoff-09).
    * - D2
      - After scan replacement a 171 um band holds about 84,500 um2 of its
        bin, 67% of its net area, which may push the ACS loop out of it.
      - moderate
      - No change: placement is legal, the global route has no overflow,
        and setup is met.
-     - mhd4-01 (+0.787 ns of setup after the ECO); trial mhd4-02 E
-       (+0.694 ns).
+     - mhd4-01 (+0.787 ns of setup after the ECO); signoff-09
+       (+0.663 ns), global routes without overflow.
    * - D3
      - 0.30 ns of spread at slow is 0.13 ns at fast, at the edge of the
        fast-corner hold tolerance, so more pairs need hold cells.
      - moderate
      - No change to the target, which is the plan's: hold is signed off at
        every corner, and the hold cells have their own bound of 1,600.
-     - sign-off hold at slow and fast (+0.050 ns at fast, trial mhd4-02 E);
-       the clock report's hold-cell count (1,136 before the ECO).
+     - sign-off hold at slow and fast (+0.054 ns at fast, signoff-09);
+       the clock report's hold-cell count (1,158).
    * - D4
      - ``mhd4``'s targets drop the insertion-delay aim on which the gates'
        enable budget rests.
      - minor
      - Aim of at most 2.1 ns for the mean register added for both blocks.
-     - the clock report's mean arrival (1.833 ns, trial mhd4-02 E).
+     - sign-off's mean clk register arrival at slow (1.846 ns,
+       signoff-09).
    * - D5
      - Nothing shows that ``mhd`` rebuilt by the changed scripts is still
        release 1.1.

@@ -281,10 +281,11 @@ The four-bin block
 ``mhd4`` is the same detector with four bins and six SRAMs, hardened as a
 block of its own of 1759.68 x 1175.58 um. Choose it when the receiver needs
 the wider frequency range of four bins, and ``mhd`` when three bins cover
-it: ``mhd4`` costs 28% more area and about 25% more power (104.5 mW
-against 79.7 mW at typical on the workload). Both blocks take the same
-clocks, budgets and chip guarantees, and both sustain 512 cycles per
-256-symbol burst.
+it: ``mhd4`` costs 28% more area and 27% more power (101.3 mW against
+79.7 mW at typical on the workload, runs signoff-09 and signoff-07). Both
+blocks take the same clocks, budgets and chip guarantees, and both sustain
+512 cycles per 256-symbol burst. Each block is signed off on its own
+(README, Releases); a chip instantiates one of them.
 
 .. list-table::
    :header-rows: 1
@@ -298,22 +299,109 @@ clocks, budgets and chip guarantees, and both sustain 512 cycles per
    * - ``bist_en``
      - 5 bits: sample buffers on bits 0 and 1, bin b's store on bit 2+b
      - 6 bits, the same rule
+   * - signal pins
+     - 357
+     - 358: the same edges, layers and segments, and ``bist_en[5]`` on the
+       south edge
    * - scan chains
      - 8 of 695 registers
-     - 8 of 889 or 890 registers
-   * - pins
-     - as listed under Pins and budgets
-     - the same edges, layers and segments; one more south pin
+     - 8 of 889 or 890 registers, one lockup latch
    * - supply straps
      - 20 VDD and 21 VSS
      - 23 of each, same width and pitch
    * - views
-     - ``views/mhd.*``, ``build/views``
-     - ``build/mhd4/views`` after ``make DESIGN=mhd4 views``, named
-       ``mhd4.*``
+     - ``views/mhd.lef``, ``views/mhd_slow.lib``, ``views/mhd_fast.lib``;
+       all of them in ``build/views``
+     - ``views/mhd4.lef``, ``views/mhd4_slow.lib``, ``views/mhd4_fast.lib``;
+       all of them in ``build/mhd4/views`` after ``make DESIGN=mhd4 views``
 
-``mhd4`` is not signed off yet. Its views are written by the same scripts as
-``mhd``'s, so its LEF carries the same antenna figures and its Liberty
-models the same content, but no view of a routed ``mhd4`` is committed, and
-its layer densities are not measured yet. Its clock power and register
-arrival spread miss the block's own targets (README).
+``mhd4``'s views are written by the same scripts as ``mhd``'s, each corner's
+Liberty in a session of its own, so the sections above hold for it with the
+names changed (``mhd4_top.v``, ``mhd4_func.sdc``, ``mhd4_shift.sdc``). Of its
+LEF's 358 signal pins, 205 carry ``ANTENNAGATEAREA`` and 150
+``ANTENNADIFFAREA`` equal to their nets' areas in the database, and all 358
+carry ``ANTENNAPARTIALMETALAREA`` on their pin layer (views checks of
+signoff-09). The same 22 inputs are unread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mhd4`` insertion delay (ns, views of signoff-09)
+     - slow
+     - fast
+   * - ``clk``, earliest to latest sink (SRAM clock pins included)
+     - 0.855 to 1.771
+     - 0.412 to 0.822
+   * - ``clk``, mean of its registers
+     - 1.599
+     - 0.741
+   * - ``pclk``, earliest to latest sink
+     - 2.000 to 2.036
+     - 0.841 to 0.867
+   * - ``pclk``, mean of its registers
+     - 2.016
+     - 0.853
+
+With the ``sg13g2_buf_4`` at each clock pin, sign-off reads ``mhd4``'s mean
+register arrival at slow as 1.846 ns on ``clk`` and 2.055 ns on ``pclk``,
+and ``clk to llr_valid`` as 2.470 ns at slow and 1.072 ns at fast
+(signoff-09). The ``pclk`` registers arrive 0.21 ns after the ``clk``
+registers, against 0.20 ns in ``mhd``.
+
+.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-09)
+   :header-rows: 1
+
+   * - Layer
+     - Die
+     - Lowest window
+     - Window rule
+     - Chip rule
+   * - Activ
+     - 32.4%
+     - 31.7%
+     - 25 to 65%
+     - 35 to 55%
+   * - GatPoly
+     - 17.5%
+     - 16.8%
+     - none
+     - at least 15%
+   * - Metal1
+     - 40.6%
+     - 40.3%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal2
+     - 27.9%
+     - 25.9%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal3
+     - 29.7%
+     - 27.4%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal4
+     - 42.6%
+     - 37.7%
+     - 25 to 75%
+     - 35 to 60%
+   * - Metal5
+     - 45.3%
+     - 37.0%
+     - 25 to 75%
+     - 35 to 60%
+   * - TopMetal1
+     - 34.1%
+     - 30.5%
+     - none
+     - 25 to 70%
+   * - TopMetal2
+     - 0.0%
+     - 0.0%
+     - none
+     - 25 to 70%
+
+As for ``mhd``, Activ, Metal2 and Metal3 lie under the chip's global 35%
+and TopMetal2 is empty: the chip's fill and grid must bring them up.
+Metal2's lowest window, 25.9%, is 0.9 points over the window rule.

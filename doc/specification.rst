@@ -552,8 +552,9 @@ a block. The kit's global density minimums hold for a whole chip and are
 judged there, after the chip's fill and its TopMetal2 grid (integration
 notes, Layout density). Release 1.0 is commit 722c508, whose run of record
 signoff-06 ended in SIGNOFF PASS, and release 1.1 is commit 89a069e, with
-run of record signoff-07. The four-bin block ``mhd4`` (Four-bin derivative)
-is not signed off yet.
+run of record signoff-07. Release 1.2 is commit 9999c4d, with run of
+record signoff-09, and holds both ``mhd``, unchanged from release 1.1, and
+the four-bin block ``mhd4`` (Four-bin derivative).
 
 The same bench serves both blocks. The defines ``MHD_NUM_BINS``, ``MHD_TOP``
 and ``MHD_CASES`` select the bin count, the top module and the case folder,

@@ -8,7 +8,7 @@ turns the bins' results into one 6-bit LLR a symbol, sent in reverse symbol
 order. The block is built with three bins (`NUM_BINS = 3`) and five SRAM
 macros: two 256x16 sample buffers and one 256x64 forward-metric store a bin.
 A four-bin derivative, `mhd4`, with six SRAMs and a wider frequency range,
-is the same RTL hardened as a second flat block; it is not signed off yet.
+is the same RTL hardened as a second flat block (release 1.2).
 
 ![mhd after placement, cells coloured by unit](runs/mhd_units.png)
 
@@ -22,18 +22,26 @@ recorded in [runs/](runs/), with the routed layout
 
 ## Status
 
-Release 1.1 is the current design: commit 89a069e, whose run of record is
-`make signoff` from a clean checkout (run signoff-07), with its views
-committed in 744eb9d. On that build, `signoff run signoff/mhd.toml --release`
-ended in **SIGNOFF PASS**. Release 1.0 (commit 722c508, run signoff-06) is
-signed off as well, and still builds from its commit.
+Release 1.2 is the current design: commit 9999c4d, whose run of record is
+`make signoff` of both blocks from a clean checkout (run signoff-09), with
+its views committed in c94beee. On that build, `signoff run --release` ended
+in **SIGNOFF PASS** for `signoff/mhd.toml` and **SIGNOFF PASS** for
+`signoff/mhd4.toml`. Release 1.2 adds the four-bin block `mhd4` (below);
+`mhd` is release 1.1's block, rebuilt: its synthesized netlist, placed and
+clock-tree databases and ECO layout are byte-identical to release 1.1's,
+and its `record` check passed against release 1.1's figures without
+re-recording. Releases 1.0 (commit 722c508, run signoff-06) and 1.1 (commit
+89a069e, run signoff-07) are signed off as well, and still build from their
+commits.
 
-Release 1.1 rebuilds the clk tree inside the bands (specification, Clock
+Release 1.1 rebuilt the clk tree inside the bands (specification, Clock
 tree). Release 1.0's tree builder had pushed its buffers to the store column's
 edges (run cts-06, picture [runs/mhd_clock_1.0.png](runs/mhd_clock_1.0.png)),
 and release 1.1's leaves stand among their registers
 ([runs/mhd_clock.png](runs/mhd_clock.png)). The RTL, the outline, the pins,
 the constraints' budgets and the bench are release 1.0's.
+
+`mhd`'s figures (signoff-07; signoff-09 rebuilt the same layout):
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -81,23 +89,30 @@ scan stitching, clock tree, routing, a setup, hold and electrical ECO, metal
 fill and GDS to the hand-off views, with antenna figures in the LEF abstract;
 `make signoff`; the scan-shift and four-state simulations; RTL freeze; the
 correlation of the flow's timing with sign-off (runs correlate-01 and
-route-05). For `mhd`, `signoff/pending` holds no row; its two rows are
-`mhd4`'s.
+route-05); and for release 1.2 the four-bin block `mhd4`, with its own
+configuration, outline, clock recipe, views, integration notes and targets,
+every one met. `signoff/pending` holds no row.
 
 Not checked by the block: the kit's global density minimums (Activ, Metal2
 and Metal3 at 35%, TopMetal2 at 25%), which the chip's fill and TopMetal2
 grid must meet; the GDS stage reports the block's densities for that.
 
-Weaknesses that no check fails: the spread meets its target with 0.1 ps in
-hand, the worst hold slack is 0.021 ns, and the flow balances the tree on
+Weaknesses that no check fails: `mhd`'s spread meets its target with 0.1 ps
+in hand, its worst hold slack is 0.021 ns, and its flow balances the tree on
 placement parasitics, which read clock nets that cross a store more briefly
-than they route (cts-07). Bin 2's clock gate stands in bin 1's band, where the
+than they route (cts-07); `mhd4`'s tree is balanced on the global routes and
+the extraction instead. Bin 2's clock gate stands in bin 1's band, where the
 tree builder puts it. The mutant survivors of the four-bin draw are at the
-bar (26 of 30): two more tests that would catch survivors at four bins are
-held back, because this release keeps `mhd`'s bench as released apart from
-its parameterization.
+bar (26 of 30, where 26 passes): two more tests that would catch survivors at
+four bins are held back, because this release keeps `mhd`'s bench as
+released apart from its parameterization. `mhd4`'s latest registers are
+leaves that the wide-leaf split hung two and three levels deep in bin 0
+(2.016 ns against a mean of 1.846 ns), which the ECO's resizing could not
+bring nearer. Each new commit of the views changes `mhd`'s LEF header line,
+which names the commit, so `rebuilt` fails for `mhd` on a build from a
+commit before the views' own.
 
-## Four-bin derivative `mhd4`, in progress
+## Four-bin derivative `mhd4`
 
 Release 1.2 adds `mhd4`, the same RTL at four bins with six SRAMs, as a
 second flat block beside `mhd` (specification, Four-bin derivative). Its
@@ -105,45 +120,40 @@ configuration is the top file `rtl/mhd4/mhd4.sv`, `design_mhd4.json`,
 `signoff/mhd4.toml` with the locked `signoff/mhd4.limits.toml`, the
 four-bin cases in `tests/cases4` and the frozen outline of
 1759.68 x 1175.58 um. `make DESIGN=mhd4 <stage>` builds it under
-`build/mhd4`, and `make test` and `make signoff` cover both blocks. `mhd`
-stays as released in 1.1: its synthesized netlist and placed database are
-byte-identical to release 1.1's on the current flow (CI of ea38725).
+`build/mhd4`, and `make test` and `make signoff` cover both blocks.
 
-`mhd4` is **not signed off**. The clean-checkout `make signoff` of both
-blocks on commit 2aa2fb3 (run signoff-08) passed every check of `mhd4` but
-`rebuilt` (its views, committed after the run) and the clock power goal,
-and gave exactly trial mhd4-02 E's figures. `--release` was not run. Two of
-`mhd4`'s targets are missed, as `signoff/pending` lists. In the same run
-`mhd`'s netlist and ECO layout were byte-identical to release 1.1's and its
-`record` check passed; only the views' header line changed, and the views
-are committed again. The figures below are those of trial mhd4-02 E, which ran that flow
-from the first pass's placement, with sign-off's timing, electrical, power,
-clock and drop checks on its ECO database (no GDS, DRC or LVS, and no
-function checks on it; the bench, coverage and mutants pass at four bins in
-CI).
+Its clock recipe is release 1.1's with five steps of its own: clocks on
+Metal4 to TopMetal1, wide leaves split under full parents, leaves across a
+store re-hung nearer their gate, early registers delayed again on the global
+routes, leaf drivers sized for power, and a last balancing on the
+extraction in the ECO (specification, Clock tree and targets). The trials
+that led there are mhd4-01, mhd4-02 and mhd4-03.
 
-| Figure | Target | `mhd` (release 1.1, signoff-07) | `mhd4` (trial mhd4-02 E) |
+| Figure | Target | `mhd` (release 1.1, signoff-07) | `mhd4` (signoff-09) |
 | --- | --- | --- | --- |
-| setup at slow (typical, fast) | slack >= 0 | +0.754 (+2.43, +2.92) ns | +0.694 (+2.42, +2.87) ns |
-| hold at slow, typical, fast, both modes | slack >= 0 | +0.026, +0.021, +0.022 ns | +0.164, +0.097, +0.050 ns |
-| scan shift setup | slack >= 0 | +14.66 ns | +14.11 ns |
-| cycles per 256-symbol burst | at most 540 | 512 | 512 (bench, CI) |
-| static drop per rail | within 3% | 0.09% | 0.17% (2.1 mV), own feed points |
-| clk register arrival spread at slow | 0.25 ns (`mhd`), 0.30 ns (`mhd4`) | 0.2499 ns | **0.350 ns, missed** |
-| longest routed clk leaf net | at most 250 um | 228 um | 201 um (before the ECO) |
-| hold delay cells | 1,200 (`mhd`), 1,600 (`mhd4`) | 916 | 1,136 (before the ECO) |
-| `power_mw`, typical, workload | 82 (`mhd`), 105 mW (`mhd4`) | 79.7 mW | 104.5 mW |
-| `clock_power_mw`, typical, workload | 20 (`mhd`), 25 mW (`mhd4`) | 18.9 mW | **25.06 mW, missed** |
-| clock slew at typical | 150 ps | 113 ps | 111 ps |
+| setup at slow (typical, fast) | slack >= 0 | +0.754 (+2.43, +2.92) ns | +0.663 (+2.47, +2.86) ns |
+| hold at slow, typical, fast, both modes | slack >= 0 | +0.026, +0.021, +0.022 ns | +0.241, +0.137, +0.054 ns |
+| scan shift setup | slack >= 0 | +14.66 ns | +14.22 ns |
+| cycles per 256-symbol burst | at most 540 | 512 | 512 |
+| static drop per rail | within 3% | 0.09% | 0.16% (1.96 mV), own feed points |
+| clk register arrival spread at slow | 0.25 ns (`mhd`), 0.30 ns (`mhd4`) | 0.2499 ns | 0.267 ns |
+| longest routed clk leaf net | at most 250 um | 228 um | 180 um |
+| hold delay cells | 1,200 (`mhd`), 1,600 (`mhd4`) | 916 | 1,158 |
+| `power_mw`, typical, workload | 82 (`mhd`), 105 mW (`mhd4`) | 79.7 mW | 101.3 mW |
+| `clock_power_mw`, typical, workload | 20 (`mhd`), 25 mW (`mhd4`) | 18.9 mW | 21.8 mW |
+| clock slew at typical | 150 ps | 113 ps | 109 ps |
+| mean clk register arrival at slow | aim 2.1 ns | 1.706 ns | 1.846 ns |
 | die | frozen 3:2 outline | 1556.16 x 1035.72 um | 1759.68 x 1175.58 um |
-| cells as placed | planned 32,500 | 41,044 | 50,747 at placement, 53,713 routed (mhd4-01) |
+| utilization of the core | | 66.3% | 66.1% |
+| cells as placed | planned 32,500 | 41,044 | 53,845 (47,261 synthesized) |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 100%, 99.7%, 29/30, 18/20 | 100%, 99.7%, 26/30, 19/20 |
+| DRC, LVS, antennas, routing | clean | clean | clean |
 
-Four recipes missed the spread (mhd4-01 at 0.449 ns, and mhd4-02 A, C and E).
-What limits it now are the halves of wide leaves that the split hung one
-level deeper in bin 0, and a few early leaves in bin 1. The added clock
-buffers also take the clock power 0.06 mW over its goal. What stays open
-for release 1.2: `signoff run --release` on both blocks, and the two missed
-targets. Pictures of signoff-08: [runs/mhd4_units.png](runs/mhd4_units.png),
+The spread, leaf and hold-cell figures are the clock report on the extracted
+ECO database; the spread equals sign-off's clock skew. The four-bin block
+has 7,118 registers and six SRAMs against 5,560 and five, so the placed
+count is 66% over the plan's 32,500 (`mhd`: 26%), within the locked ceiling
+of 65,000. Pictures of signoff-09: [runs/mhd4_units.png](runs/mhd4_units.png),
 [runs/mhd4_route.png](runs/mhd4_route.png),
 [runs/mhd4_clock.png](runs/mhd4_clock.png).
 
@@ -156,13 +166,16 @@ its run of record. The views that this run built are committed after it.
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 722c508 | 87e350e | signoff-06 | SIGNOFF PASS (`--release`) | 0.538 ns | 851 um | 2,459 | 28.0 mW | 90.0 mW | +0.103, +0.012 ns |
 | 1.1 | 89a069e | 744eb9d | signoff-07 | SIGNOFF PASS (`--release`) | 0.2499 ns | 228 um | 916 | 18.9 mW | 79.7 mW | +0.754, +0.021 ns |
+| 1.2, `mhd` | 9999c4d | c94beee | signoff-09 | SIGNOFF PASS (`--release`) | 0.2499 ns | 228 um | 916 | 18.9 mW | 79.7 mW | +0.754, +0.021 ns |
+| 1.2, `mhd4` | 9999c4d | c94beee | signoff-09 | SIGNOFF PASS (`--release`) | 0.267 ns | 180 um | 1,158 | 21.8 mW | 101.3 mW | +0.663, +0.054 ns |
 
 Each release delivers the RTL, the specification, the model, the bench, the
 constraints, the flow that rebuilds every result with `make signoff`, and the
 hand-off views (`views/`, and `build/views` after `make views`). Each was
 checked by its `make signoff` run, by the integrator checks of the views
 (`tests/views`), and by CI (`make test`). To build release 1.0, check out
-722c508 and run `make signoff`.
+722c508 and run `make signoff`. Release 1.2 delivers both blocks; its `mhd`
+is release 1.1's layout.
 
 ## Running the model on a burst
 
@@ -212,4 +225,4 @@ the hand-off views and the pictures, and runs the whole sign-off with
 four-state simulation and the clock report, for both blocks side by side
 (logs `build/signoff_mhd.log` and `build/signoff_mhd4.log`). Only `mhd4`
 records its figures; `mhd`'s record check compares with release 1.1's. It
-takes about an hour and a half at eight threads a block.
+took 78 minutes at eight threads a block (signoff-09).
