@@ -95,3 +95,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_cycles"
 max = 540
+
+# frozen outline: the 3:2 die that 56% starting utilization gave for the four-bin netlist at RTL freeze, 1759.68 x 1175.58 um
+[[goal]]
+figure = "die_area_um2"
+min = 2068644
+max = 2068646

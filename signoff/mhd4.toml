@@ -137,12 +137,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from a pclk register to a clk register"
 
-# Frozen outline: the 3:2 die that 56% starting utilization gave for the
-# four-bin netlist at RTL freeze, 1759.68 x 1175.58 um
-[[goal]]
-figure = "die_area_um2"
-min = 2068644
-max = 2068646
 
 # Power targets at four bins, at typical on the workload
 [[goal]]
