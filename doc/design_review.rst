@@ -150,6 +150,10 @@ and routing runs are named where they have been made.
        register file's assertions that a held word never moves while it can
        be copied; the sign-off fault ``config_hold_reset``, which gives the
        word a reset and fails ``reset_apb``; the sign-off crossings check.
+       Since release 1.2.1, ``reset_apb`` also runs in test mode, where the
+       APB reset follows ``presetn``: registers read and written with
+       ``presetn`` high, and a ``presetn`` pulse between two ``pclk`` edges
+       that returns them to their reset values.
    * - C1
      - The tree builder moves the clock gates: bin 2's gate ends on store 2's
        north edge, 340 um from its enable logic, whose nand2_1 then drives
@@ -269,7 +273,7 @@ and routing runs are named where they have been made.
      - moderate
      - The outline was derived from the frozen netlist before the first
        full pass and is held in the floorplan script; a ``die_area_um2``
-       goal binds it.
+       goal in the locked limits binds it, as for ``mhd``.
      - the floorplan check in CI (55.99%, 3:2); the views check of the
        abstract's size against the goal.
    * - M6
@@ -332,3 +336,39 @@ and routing runs are named where they have been made.
      - No change: ``tests/cases`` holds the locked three-bin cases
        unchanged, and the generator writes the four-bin set beside it.
      - the model's test that the committed vectors equal the generator's.
+
+Mutant survivors
+----------------
+
+The bench's answer to each mutant that survived release 1.2's draws (run
+signoff-09) is not a review finding, but it is listed here with the runs
+that cover it. The specification's Mutant survivors table gives each
+mutant, its failing line or the argument from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Block, mutant
+     - Answer
+     - Covered by
+   * - ``mhd`` 9
+     - test
+     - bench run ``reset_core``, test mode (an ``rst_n`` pulse between two
+       ``clk`` edges in mid-output); caught in signoff-10.
+   * - ``mhd`` 94, 109
+     - argument
+     - specification, Mutant survivors; both pass the twelve runs when
+       applied by hand, with assertions compiled in.
+   * - ``mhd4`` 14
+     - test
+     - bench run ``reset_apb``, test mode (APB accesses with ``presetn``
+       high); caught in signoff-10.
+   * - ``mhd4`` 19
+     - test
+     - bench run ``malformed`` (``TRUNC_COUNT`` read up to 40); caught in
+       signoff-10.
+   * - ``mhd4`` 9, 27, 106
+     - argument
+     - specification, Mutant survivors; all pass the twelve runs when
+       applied by hand, with assertions compiled in.

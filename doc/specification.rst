@@ -526,16 +526,23 @@ has twelve runs:
      - stop patterns during fill, at burst ends, mid-burst, and during APB and
        BIST activity
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic, a sample in the first cycle after it
+     - ``rst_n`` alone in mid-traffic, a sample in the first cycle after it;
+       in test mode, an ``rst_n`` pulse that no ``clk`` edge meets, in
+       mid-output, after which no record appears and the next case passes
    * - ``reset_apb``
-     - ``presetn`` alone in mid-traffic, an APB read in the first cycle after it
+     - ``presetn`` alone in mid-traffic, an APB read in the first cycle after
+       it; in test mode, every register read and written with ``presetn``
+       high, traffic, and a ``presetn`` pulse that no ``pclk`` edge meets,
+       after which every register reads its reset value
    * - ``apb``
      - every register, reset values, errors, status counts
    * - ``bist``
      - every memory through BIST, the stores' read-back, entry and exit around
        traffic, a stop during BIST
    * - ``malformed``
-     - bursts without TLAST past 256 samples
+     - bursts without TLAST past 256 samples, replayed with ``tvalid``
+       always 1 until 40 bursts were truncated, ``TRUNC_COUNT`` read after
+       each replay (bits 0 to 5)
    * - ``scale``
      - LLR scales 0, 1, 4 and 15
 
@@ -561,26 +568,117 @@ and ``MHD_CASES`` select the bin count, the top module and the case folder,
 and without them the bench is the three-bin one. The model's generator
 writes the four-bin cases into ``tests/cases4`` (``--bins 4``).
 
-Three drawn mutants survive the bench, and no test at the ports can show
-them, for the reasons below. A fourth, which lets the status word reload
-while its request is low, fails only the register file's assertion, which
-the mutant runs leave out.
+Test mode (``test_mode`` at 1, ``scan_en`` at 0) is entered and left with
+both resets low, as a static input is changed. In it the resets bypass the
+synchronizers, so a reset pulse that meets no clock edge still clears every
+register with a reset, and ``reset_core`` and ``reset_apb`` check this at
+the ports.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic for
+each block. Release 1.2.1 answers every survivor of release 1.2's draws
+(run signoff-09): a test at the ports that kills it, or, where no port can
+show it, the argument below from the RTL. Each test was seen to fail on a
+scratch copy of the RTL with the mutant applied by hand, at both bin counts;
+the failing line is given. Each argued mutant, applied by hand in the same
+way, passes all twelve runs with the register file's assertions compiled
+in, so none of them is caught only by an assertion.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 30 62
 
-   * - Mutant
-     - Why no port shows it
-   * - the sequencer's fetch valid loses its reset
-     - During a core reset it loads the read valid, which is held at 0, and
-       the synchronizer holds the reset for at least two edges, so it is 0 at
-       every release.
-   * - the derotator's configuration load is always enabled
-     - The broadcast configuration changes only on the edge that starts a
-       forward pass, so every extra load writes the value already held.
-   * - sample buffer 1's capture enable is stuck on
-     - It only opens the buffer's clock gate; the capture register reloads
-       the SRAM output, which changes only on a read that is captured anyway.
+   * - Block
+     - Mutant (draw)
+     - Test, or why no port shows it
+   * - ``mhd``
+     - 9 (all): the sequencer's ``fetch_valid`` loses its reset
+     - Killed by ``reset_core``, test mode: "extra LLR record, seen last 0
+       data 001780". In functional use the core reset lasts at least two
+       edges after ``rst_n`` rises, and at the first of them
+       ``fetch_valid`` loads the read valid, which is 0; a test-mode pulse
+       between two edges leaves it at 1 in mid-output.
+   * - ``mhd``
+     - 94 (control): bin 0's derotator loads ``increment`` on every edge
+     - ``bin_base0`` and ``bin_spacing0`` follow the broadcast
+       configuration, which changes only on the edge that loads a burst's
+       first forward symbol. They take the new value on the edge that sets
+       ``first0``, and the design loads ``increment`` on the next edge, as
+       the mutant does. Between two such edges the inputs of ``increment``
+       do not change, so every other load of the mutant writes the value it
+       holds. ``increment`` is read only for a valid symbol that is not a
+       burst's first, after that load in both designs.
+   * - ``mhd``
+     - 109 (control): sample buffer 1's capture enable stuck at 1
+     - The enable only opens the buffer's clock gate, so the capture
+       register also loads at edges where the design leaves it. The macro's
+       output changes only after an edge with a read. A functional read sets
+       ``fetch_valid`` and ``fetch_buffer`` on the same edge, so the
+       design's own capture enable opens the gate at the first edge after
+       the read with the stop low; the stop closes the gate in both
+       designs. A BIST read is made while the BIST select holds the gate
+       open, at least two cycles before the select changes. So at every
+       edge where only the mutant opens the gate, the capture register
+       already holds the macro's output, and the load changes nothing.
+   * - ``mhd4``
+     - 9 (all): the merge writes ``scale_copy[bcast_parity]`` in every
+       cycle with ``bcast_backward`` at 0
+     - The broadcast register's LLR scale and its burst parity change
+       together, on the edge that loads a burst's first forward symbol, and
+       ``bcast_backward`` stays 1 from a backward pass to the next forward
+       start, since the sequencer keeps ``read_backward`` when a pass
+       ends. So in every cycle with ``bcast_backward`` at 0, stopped or
+       not, the register holds the scale of the burst whose parity it
+       shows, and the extra write stores the value that the first forward
+       symbol stored. The one other state is the idle time after a core
+       reset, with parity 0 and the last burst's scale: the write changes
+       copy 0 while no record of parity 0 is in the core, and the next
+       forward start writes it again before its burst's first record.
+   * - ``mhd4``
+     - 14 (all): ``presetn`` inverted in the APB reset's test-mode path
+     - Killed by ``reset_apb``, test mode: "apb_ready not 1 in access cycle
+       2 at address 000"; the APB side is held in reset while ``presetn``
+       is high.
+   * - ``mhd4``
+     - 19 (all): bit 4 of the status word stuck at 0 (``TRUNC_COUNT`` bit
+       4)
+     - Killed by ``malformed``: "after 16 truncated bursts, TRUNC_COUNT:
+       read of 018 expected 00000010 seen 00000000".
+   * - ``mhd4``
+     - 27 (all): bin 1's ``parity9`` inverted in its metric store
+     - Every reader of ``parity9`` sees the inverted value: the choice of
+       the end-metric register that is summed into, the running sum that is
+       read, and ``parity10``, which becomes the record parity that picks
+       the end metric passed with each deficit. A burst therefore writes and
+       reads the same one of the two registers and the next burst the
+       other; the registers swap roles and every value passed is the
+       design's. Each burst's sum restarts from zero at its first symbol, the
+       registers reset to zero, and the merge takes the burst parity of bin
+       0 only.
+   * - ``mhd4``
+     - 106 (control): bin 3's ``bist_guard`` stuck at 0 in ``bist_active``
+     - The guard is the only term of ``bist_active`` in the second cycle
+       after the bin's BIST select falls. The BIST unit's busy covers the
+       select and the two cycles after it, so the sequencer starts no burst
+       before the third, and a started burst reaches the store's ``valid9``
+       at least ten cycles later: the store makes no functional access that
+       the guard would block. A burst in flight when ``bist_en`` rose has
+       undefined LLRs in both designs (interface specification, Requests
+       that meet). The term's other use opens the bin's clock gate: in that
+       cycle the registers that miss the edge hold BIST controls that only
+       the macro's BIST pins read, which it ignores while ``A_BIST_EN`` is
+       0, and pipeline registers whose valid is 0.
+
+With these, ``mhd`` catches 30 of 30 mutants and 18 of 20 in control logic,
+and ``mhd4`` 28 of 30 and 19 of 20; release 1.2 caught 29, 18, 26 and 19
+(run signoff-10 against signoff-09). The bench does not reach
+``TRUNC_COUNT``'s bits 6 and 7 or its wrap from 255 to 0, nor
+``BURST_COUNT`` above bit 6: a run counts at most 80 bursts and 40
+truncated ones. With two truncated bursts a replay, the wrap would take 128
+replays of the malformed case, about 250,000 cycles against the run's
+watchdog of 300,000.
 
 RTL freeze
 ----------

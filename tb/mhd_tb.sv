@@ -121,6 +121,9 @@ module mhd_tb;
   real         period_ns = 7.2727;
   longint      watchdog_cycles = 300000;
 
+  // Truncated bursts that the malformed run reaches, to set TRUNC_COUNT's bits 2 to 5
+  localparam int TRUNC_TARGET = 40;
+
   // Failure report
   task automatic fail(input string message);
     $display("%0.3f ns, clk cycle %0d: FAIL in run %s: %s", $realtime, cycle, test_name, message);
@@ -754,6 +757,27 @@ module mhd_tb;
     pclk_wait(4);
   endtask
 
+  // Reset both domains and change test_mode while both resets are low, as a
+  // static input is changed. In test mode the resets bypass the synchronizers.
+  task automatic reset_all_test_mode(input bit mode);
+    $display("%0.1f ns: resetting both domains, test_mode %0b", $realtime, mode);
+    #1.3;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clk_wait(2);
+    test_mode = mode;
+    clk_wait(6);
+    pclk_wait(4);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    bursts_since_reset = 0;
+    truncated_since_reset = 0;
+    active_settings = RESET_SETTINGS;
+    pclk_wait(4);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -829,6 +853,14 @@ module mhd_tb;
     gap_rate = 100;
     run_case("malformed");
     check_status("after malformed");
+
+    // Drive TRUNC_COUNT through bits 2 to 5, reading it after every replay
+    $display("malformed: case malformed replayed with tvalid always 1 until %0d bursts were truncated", TRUNC_TARGET);
+    gap_rate = 0;
+    while (truncated_since_reset < TRUNC_TARGET) begin
+      run_case("malformed");
+      check_status($sformatf("after %0d truncated bursts", truncated_since_reset));
+    end
   endtask
 
   task automatic run_scale();
@@ -1031,6 +1063,46 @@ module mhd_tb;
     core_reset_pulse("at the start of detection");
     core_release_with_sample();
     check_status("after the third core reset");
+
+    run_test_mode_core();
+  endtask
+
+  // In test mode the core reset follows rst_n: a pulse that no clk edge meets,
+  // in mid-output, still discards the bursts and LLRs in the core
+  task automatic run_test_mode_core();
+    longint records_before;
+
+    reset_all_test_mode(1'b1);
+    $display("reset_core: test mode, case reset interrupted in mid-output by an rst_n pulse between two clk edges");
+    gap_rate = 0;
+    records_before = records_received;
+    start_case("reset");
+    wait (records_received >= records_before + burst_first_record[1] + burst_records[1] / 2);
+
+    // The pulse lies between a rising and the next falling edge. The sample
+    // taken at the rising edge before it is accepted, and none after it.
+    @(posedge clk);
+    #1.0;
+    samples_paused = 1'b1;
+    rst_n = 1'b0;
+    #1.5;
+    rst_n = 1'b1;
+    @(posedge clk);
+    $display("%0.1f ns: rst_n pulsed with %0d records received, %0d outstanding",
+             $realtime, records_received, expected_records.size());
+    sample_queue.delete();
+    expected_records.delete();
+    bursts_since_reset = 0;
+    truncated_since_reset = 0;
+    check_quiet(600);
+    samples_paused = 1'b0;
+    run_case("reset");
+    check_status("test mode after the rst_n pulse");
+
+    reset_all_test_mode(1'b0);
+    $display("reset_core: test mode left, case reset");
+    run_case("reset");
+    check_status("after test mode");
   endtask
 
   task automatic run_reset_apb();
@@ -1100,6 +1172,44 @@ module mhd_tb;
     $display("reset_apb: case reset with the reset settings");
     run_case("reset");
     check_status("after the APB reset");
+
+    run_test_mode_apb();
+  endtask
+
+  // In test mode the APB reset follows presetn: the register file works while
+  // presetn is high and returns to its reset values under a presetn pulse that
+  // no pclk edge meets
+  task automatic run_test_mode_apb();
+    settings_t settings;
+
+    reset_all_test_mode(1'b1);
+    $display("reset_apb: test mode, APB accesses with presetn high");
+    check_all_registers(RESET_SETTINGS, "test mode after reset");
+    settings = '{bin_base: 16'h2468, bin_spacing: 16'h0300, penalty: 4'd5, llr_scale: 4'd7};
+    write_settings(settings);
+    check_all_registers(settings, "test mode after writes");
+    $display("reset_apb: test mode, case reset with the written settings");
+    start_case("reset");
+    wait_idle("case reset in test mode");
+    check_status("test mode after case reset");
+
+    $display("reset_apb: test mode, presetn pulsed between two pclk edges");
+    @(negedge pclk);
+    #3.0;
+    presetn = 1'b0;
+    #4.0;
+    presetn = 1'b1;
+    active_settings = RESET_SETTINGS;
+    pclk_wait(2);
+    check_all_registers(RESET_SETTINGS, "test mode after a presetn pulse between pclk edges");
+    pclk_wait(20);
+    run_case("reset");
+    check_status("test mode after the presetn pulse");
+
+    reset_all_test_mode(1'b0);
+    $display("reset_apb: test mode left, case reset");
+    run_case("reset");
+    check_status("after test mode");
   endtask
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] mask, input string name);
