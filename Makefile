@@ -205,17 +205,25 @@ signoff:
 	done; \
 	exit $$status
 
-# Release 1.1's figures stand for mhd, so only mhd4 records its own
-RECORD := $(if $(filter mhd4,$(DESIGN)),--record)
+# Sign-off of one block. Its record check compares the run's main figures
+# with the block's row in runs/signoff.csv, so a release build can fail it.
 .PHONY: signoff-block
 signoff-block:
 	$(MAKE) --no-print-directory views images
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(RECORD) --out $(RESULTS)/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(RESULTS)/full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
+
+# Write the block's main figures into runs/signoff.csv again, by hand, after
+# a change that moves them on purpose; commit the file with that change.
+# Never part of make signoff or CI.
+.PHONY: record
+record:
+	$(MAKE) --no-print-directory views images
+	signoff run signoff/$(DESIGN).toml -j 8 --record --out $(RESULTS)/record
 
 # Clock tree figures of the ECO database against the block's targets
 .PHONY: clock-report
