@@ -561,7 +561,10 @@ notes, Layout density). Release 1.0 is commit 722c508, whose run of record
 signoff-06 ended in SIGNOFF PASS, and release 1.1 is commit 89a069e, with
 run of record signoff-07. Release 1.2 is commit 9999c4d, with run of
 record signoff-09, and holds both ``mhd``, unchanged from release 1.1, and
-the four-bin block ``mhd4`` (Four-bin derivative).
+the four-bin block ``mhd4`` (Four-bin derivative). Release 1.2.1 is commit
+bdb224c, with run of record signoff-10; it changes only the bench (Mutant
+survivors) and the Makefile, whose ``make signoff`` compares both blocks'
+figures with their record, and its layout is release 1.2's.
 
 The same bench serves both blocks. The defines ``MHD_NUM_BINS``, ``MHD_TOP``
 and ``MHD_CASES`` select the bin count, the top module and the case folder,

@@ -39,3 +39,4 @@ mhd4-03 V2,ECO (as V1 with the full-parent split in every round; signoff --only)
 mhd4-03 V3,ECO (as V1 with a sizing tolerance of 0.04 ns; signoff --only),0.747,0.00,0.054,not kept,0,0,not kept,not kept,not kept
 mhd4-03 E5,ECO on V2's routing (late leaves resized and early nets buffered on the extraction; signoff --only),0.663,0.00,0.054,14.22,0,0,not kept,not kept,not kept
 signoff-09,make signoff from a clean checkout of 9999c4d; --release on c94beee: SIGNOFF PASS for mhd and mhd4,0.663 (mhd4),0.00,0.054 (mhd4),14.22 (mhd4),0,0,903190 (mhd4),1332166 (mhd4),53845 (mhd4)
+signoff-10,make signoff from a clean checkout of bdb224c (views included) and --release on it: SIGNOFF PASS for mhd and mhd4; layout as signoff-09,0.663 (mhd4),0.00,0.054 (mhd4),14.22 (mhd4),0,0,903190 (mhd4),1332166 (mhd4),53845 (mhd4)

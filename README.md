@@ -8,7 +8,8 @@ turns the bins' results into one 6-bit LLR a symbol, sent in reverse symbol
 order. The block is built with three bins (`NUM_BINS = 3`) and five SRAM
 macros: two 256x16 sample buffers and one 256x64 forward-metric store a bin.
 A four-bin derivative, `mhd4`, with six SRAMs and a wider frequency range,
-is the same RTL hardened as a second flat block (release 1.2).
+is the same RTL hardened as a second flat block (release 1.2). Release
+1.2.1 changes only the bench and the Makefile.
 
 ![mhd after placement, cells coloured by unit](runs/mhd_units.png)
 
@@ -22,7 +23,41 @@ recorded in [runs/](runs/), with the routed layout
 
 ## Status
 
-Release 1.2 is the current design: commit 9999c4d, whose run of record is
+Release 1.2.1 is the current design: commit bdb224c, which holds its views,
+with run of record signoff-10, `make signoff` of both blocks from a clean
+checkout of that commit. That run ended in **SIGNOFF PASS** for both
+blocks, with `record` and `rebuilt` compared for both, and `signoff run
+--release` on that build in **SIGNOFF PASS** for `signoff/mhd.toml` and
+for `signoff/mhd4.toml`, 32 checks passed each. It changes
+no RTL, constraint or flow script. Against a clean build of cf6ceb5
+(release 1.2), `cmp` finds both blocks' synthesized netlists, placed and
+clock-tree databases, `7_eco` DEF and netlists identical, `mhd`'s routed and
+`7_eco` databases identical, and both GDS files equal apart from the write
+dates in their headers (`tests/release/gds_compare.py`). `mhd4`'s routed and
+`7_eco` databases are not: they are 8 bytes longer, although every wire,
+guide and pin access point read from them is the same (run signoff-10).
+The committed views differ from release 1.2's only in the header line that
+names the sources' last commit (now 680ac31).
+What it changes:
+
+- The bench answers every mutant that survived release 1.2's draws
+  (specification, Mutant survivors). `reset_core` and `reset_apb` also run
+  in test mode, where the resets bypass the synchronizers, and `malformed`
+  replays its case until 40 bursts were truncated, reading `TRUNC_COUNT`
+  after each replay. These kill `mhd`'s mutant 9 and `mhd4`'s mutants 14
+  and 19. The other five change no port, and the specification gives the
+  state that makes each equal to the design. Mutants: `mhd` 30 of 30 and
+  18 of 20 (was 29 and 18), `mhd4` 28 of 30 and 19 of 20 (was 26 and 19);
+  branch coverage 100% for both (was 99.7%). No existing check, case or
+  threshold changed, and the three-bin cases are the locked ones.
+- `make signoff` now compares both blocks' figures with `runs/signoff.csv`
+  (`record`); before, it re-recorded `mhd4`'s, so a release build of `mhd4`
+  could not fail `record`. Re-recording is `make record DESIGN=<block>`
+  (Test, below).
+- `mhd4`'s frozen outline is bound by the locked limits, as `mhd`'s is, and
+  no longer by its own configuration.
+
+Release 1.2 is commit 9999c4d, whose run of record is
 `make signoff` of both blocks from a clean checkout (run signoff-09), with
 its views committed in c94beee. On that build, `signoff run --release` ended
 in **SIGNOFF PASS** for `signoff/mhd.toml` and **SIGNOFF PASS** for
@@ -60,7 +95,7 @@ the constraints' budgets and the bench are release 1.0's.
 | DRC, LVS, antennas, routing | clean | clean | signoff-07 |
 | metal density | the kit's window rules in the block | every 800 um window met; global minimums left to the chip (integration notes, Layout density) | signoff-07 |
 | scan | eight balanced chains | 8 x 695; shift simulation passes on the ECO netlist | signoff-07 |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 99.7% branches, 29/30 and 18/20 | signoff-07 |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 100% branches, 30/30 and 18/20 | signoff-10 (release 1.1's bench: 99.7%, 29/30, 18/20, signoff-07) |
 | four-state check of control outputs after reset | no X | pass | signoff-07 |
 
 Release 1.1's own targets, measured by sign-off where it has the figure and
@@ -91,7 +126,10 @@ fill and GDS to the hand-off views, with antenna figures in the LEF abstract;
 correlation of the flow's timing with sign-off (runs correlate-01 and
 route-05); and for release 1.2 the four-bin block `mhd4`, with its own
 configuration, outline, clock recipe, views, integration notes and targets,
-every one met. `signoff/pending` holds no row.
+every one met. For release 1.2.1, every mutant that survived release 1.2's
+draws has a test at the ports or an argument from the RTL in the
+specification, and `make signoff` compares both blocks' recorded figures.
+`signoff/pending` holds no row.
 
 Not checked by the block: the kit's global density minimums (Activ, Metal2
 and Metal3 at 35%, TopMetal2 at 25%), which the chip's fill and TopMetal2
@@ -102,10 +140,14 @@ in hand, its worst hold slack is 0.021 ns, and its flow balances the tree on
 placement parasitics, which read clock nets that cross a store more briefly
 than they route (cts-07); `mhd4`'s tree is balanced on the global routes and
 the extraction instead. Bin 2's clock gate stands in bin 1's band, where the
-tree builder puts it. The mutant survivors of the four-bin draw are at the
-bar (26 of 30, where 26 passes): two more tests that would catch survivors at
-four bins are held back, because this release keeps `mhd`'s bench as
-released apart from its parameterization. `mhd4`'s latest registers are
+tree builder puts it. Five drawn mutants survive the bench (`mhd` 94 and
+109, `mhd4` 9, 27 and 106); each is answered by an argument from the RTL
+(specification, Mutant survivors), not by a proof, since sign-off's own
+proof did not decide them. The bench does not reach `TRUNC_COUNT`'s bits 6
+and 7 or its wrap, nor `BURST_COUNT` above bit 6. `mhd4`'s route stage does
+not write a byte-identical database from run to run at eight threads (one
+table entry more, not found which; signoff-10), though the DEF, netlist and
+GDS written from it are. `mhd4`'s latest registers are
 leaves that the wide-leaf split hung two and three levels deep in bin 0
 (2.016 ns against a mean of 1.846 ns), which the ECO's resizing could not
 bring nearer. Each new commit of the views changes `mhd`'s LEF header line,
@@ -146,7 +188,7 @@ that led there are mhd4-01, mhd4-02 and mhd4-03.
 | die | frozen 3:2 outline | 1556.16 x 1035.72 um | 1759.68 x 1175.58 um |
 | utilization of the core | | 66.3% | 66.1% |
 | cells as placed | planned 32,500 | 41,044 | 53,845 (47,261 synthesized) |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 100%, 99.7%, 29/30, 18/20 | 100%, 99.7%, 26/30, 19/20 |
+| bench, coverage, mutants (signoff-10) | pass, 90%, 26/30 and 14/20 | 100%, 100%, 30/30, 18/20 | 100%, 100%, 28/30, 19/20 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 
 The spread, leaf and hold-cell figures are the clock report on the extracted
@@ -160,7 +202,9 @@ of 65,000. Pictures of signoff-09: [runs/mhd4_units.png](runs/mhd4_units.png),
 ## Releases
 
 Each release is named by the commit whose clean-checkout `make signoff` is
-its run of record. The views that this run built are committed after it.
+its run of record. Up to release 1.2, the views that this run built were
+committed after it; release 1.2.1's commit holds its views, and its layout
+is release 1.2's (bench and Makefile only).
 
 | Release | Commit | Views | Run | Verdict | Spread | Longest leaf | Hold cells | Clock power | Power | Setup, hold |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -168,6 +212,8 @@ its run of record. The views that this run built are committed after it.
 | 1.1 | 89a069e | 744eb9d | signoff-07 | SIGNOFF PASS (`--release`) | 0.2499 ns | 228 um | 916 | 18.9 mW | 79.7 mW | +0.754, +0.021 ns |
 | 1.2, `mhd` | 9999c4d | c94beee | signoff-09 | SIGNOFF PASS (`--release`) | 0.2499 ns | 228 um | 916 | 18.9 mW | 79.7 mW | +0.754, +0.021 ns |
 | 1.2, `mhd4` | 9999c4d | c94beee | signoff-09 | SIGNOFF PASS (`--release`) | 0.267 ns | 180 um | 1,158 | 21.8 mW | 101.3 mW | +0.663, +0.054 ns |
+| 1.2.1, `mhd` | bdb224c | bdb224c | signoff-10 | SIGNOFF PASS (`--release`) | 0.2499 ns | 228 um | 916 | 18.9 mW | 79.7 mW | +0.754, +0.021 ns |
+| 1.2.1, `mhd4` | bdb224c | bdb224c | signoff-10 | SIGNOFF PASS (`--release`) | 0.267 ns | 180 um | 1,158 | 21.8 mW | 101.3 mW | +0.663, +0.054 ns |
 
 Each release delivers the RTL, the specification, the model, the bench, the
 constraints, the flow that rebuilds every result with `make signoff`, and the
@@ -216,13 +262,23 @@ the bench with coverage and mutants under `signoff`, the flow through
 placement with its constraint checks, the floorplan and scan-chain check,
 `signoff run --early` on the placed database, the four-state simulation and
 the scan shift through the placed chains. Each block's log is
-`build/test_<block>.log`. CI runs the same command, in about 8 minutes on
-this machine.
+`build/test_<block>.log`. CI runs the same command, in about 11 minutes on
+this machine (676 s for bdb224c).
 
 `make signoff` builds everything from a clean checkout to the filled GDS,
-the hand-off views and the pictures, and runs the whole sign-off with
-`--record`, the gate-level scan-shift simulation of the routed netlist, the
-four-state simulation and the clock report, for both blocks side by side
-(logs `build/signoff_mhd.log` and `build/signoff_mhd4.log`). Only `mhd4`
-records its figures; `mhd`'s record check compares with release 1.1's. It
-took 78 minutes at eight threads a block (signoff-09).
+the hand-off views and the pictures, and runs the whole sign-off, the
+gate-level scan-shift simulation of the routed netlist, the four-state
+simulation and the clock report, for both blocks side by side (logs
+`build/signoff_mhd.log` and `build/signoff_mhd4.log`). Its `record` check
+compares each block's main figures with its row of `runs/signoff.csv`
+(within 2%), so a build that moves them fails. It took 84 minutes at
+eight threads a block (signoff-10).
+
+```
+make record DESIGN=mhd4
+```
+
+writes a block's figures into `runs/signoff.csv` again. Run it by hand only
+after a change that moves the figures on purpose (a new flow step, RTL or
+constraint), read the change in the file's diff, and commit the file with
+that change. CI never records.
