@@ -1,5 +1,5 @@
 signoff-10: make signoff of both blocks from a clean checkout of bdb224c, and release 1.2.1
-==========================================================================================
+===========================================================================================
 
 ``make signoff`` ran from a clean checkout of commit bdb224c, which holds its
 own views, with an empty HOME and both blocks side by side at eight threads
