@@ -32,20 +32,42 @@ TOP_RTL := rtl/mhd4/mhd4.sv flow/scripts/mhd4_top.tcl
 ORFS_DESIGN := DESIGN_NAME=mhd4 VERILOG_TOP_PARAMS= SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/scripts/mhd4_top.tcl
 CLOCK_LAYERS := Metal4-TopMetal1
 TREE_BALANCE := global_route
+else ifeq ($(DESIGN),mhd4_160)
+# The speed grade: mhd4 at 6.25 ns, on mhd4's die and pins. Its stages run
+# the released scripts through flow/scripts/grade.tcl, which reads the grade's
+# constraints in place of the released ones, so that the released blocks keep
+# their stage keys.
+OUT := build/mhd4_160
+BUILD := $(CURDIR)/build/mhd4_160/flow
+VIEWS := $(CURDIR)/build/mhd4_160/views
+RESULTS := build/mhd4_160/signoff
+SYNTH_TAG := mhd4_160
+TOP_RTL := rtl/mhd4_160/mhd4_160.sv flow/scripts/grade_top.tcl
+ORFS_DESIGN := DESIGN_NAME=mhd4_160 VERILOG_TOP_PARAMS= SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/scripts/grade_top.tcl \
+	SDC_FILE=$(CURDIR)/constraints/mhd4_160/mhd_func.sdc
+CLOCK_LAYERS := Metal4-TopMetal1
+TREE_BALANCE := global_route
+GRADE := mhd4_160
 else
-$(error DESIGN is mhd or mhd4, not $(DESIGN))
+$(error DESIGN is mhd, mhd4 or mhd4_160, not $(DESIGN))
 endif
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
+ifdef GRADE
+FUNC_SDC := constraints/$(GRADE)/mhd_func.sdc
+SESSION := flow/scripts/open.tcl flow/scripts/grade.tcl $(FUNC_SDC) constraints/$(GRADE)/mhd_flow.sdc constraints/mhd_flow_targets.sdc
+else
+FUNC_SDC := constraints/mhd_func.sdc
 SESSION := flow/scripts/open.tcl constraints/mhd_func.sdc constraints/mhd_flow.sdc constraints/mhd_flow_targets.sdc
+endif
 
 # Hash the names and contents of a list of files, and a key before them
 content_key = $(shell (echo "$(1)"; for f in $(2); do echo "$$f"; cat "$$f"; done) | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call content_key,$(SYNTH_TAG),$(RTL) $(TOP_RTL) flow/config.mk constraints/mhd_func.sdc)
+SYNTH_KEY := $(call content_key,$(SYNTH_TAG),$(RTL) $(TOP_RTL) flow/config.mk $(FUNC_SDC))
 FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),$(SESSION) flow/scripts/floorplan.tcl)
 SCAN_KEY := $(call content_key,$(FLOORPLAN_KEY),$(SESSION) flow/scripts/scan.tcl)
 PDN_KEY := $(call content_key,$(SCAN_KEY),$(SESSION) flow/scripts/pdn.tcl)
@@ -56,7 +78,14 @@ CTS_KEY := $(call content_key,$(PLACE_KEY) $(TREE_BALANCE),$(SESSION) flow/scrip
 ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl)
 ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
 GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
-VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl $(sort $(wildcard tests/views/*)))
+ifdef GRADE
+VIEWS_CHECKS := tests/$(GRADE)/run.sh
+VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl $(sort $(wildcard tests/views/*)) $(sort $(wildcard tests/$(GRADE)/*)))
+else
+# A grade's files in tests/views are left out of the released blocks' key
+VIEWS_CHECKS := tests/views/run.sh
+VIEWS_KEY := $(call content_key,$(GDS_KEY),flow/scripts/views.tcl $(sort $(filter-out tests/views/mhd4_160_%,$(wildcard tests/views/*))))
+endif
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) $(ORFS_DESIGN) \
@@ -68,11 +97,17 @@ export MHD_TREE_BALANCE := $(TREE_BALANCE)
 export MHD_THREADS := $(THREADS)
 export MHD_SYNTH_ODB := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base/1_synth.odb
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+# Run an OpenROAD script; a grade runs it through its session
+ifdef GRADE
+run_script = MHD_SCRIPT=$(1) $(OPENROAD) flow/scripts/grade.tcl
+else
+run_script = $(OPENROAD) $(1)
+endif
 PYTHON := $(or $(PYTHON_EXE),python3)
 
 # Run a stage script into its log
 stage = mkdir -p $(LOGS) && rm -f $(STAMPS)/$(1).* && \
-	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	$(call run_script,flow/scripts/$(1).tcl) 2>&1 | tee $(LOGS)/$(1).log
 
 .PHONY: synth floorplan global_place stitch place cts route eco gds views signoff early check-floorplan ci-flow clean-flow
 
@@ -119,29 +154,29 @@ $(STAMPS)/stitch.$(STITCH_KEY): $(STAMPS)/global_place.$(GLOBAL_KEY)
 
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/stitch.$(STITCH_KEY)
 	$(call stage,place)
-	MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_func.log
-	MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_shift.log
+	MHD_MODE=func $(call run_script,flow/scripts/report.tcl) 2>&1 | tee $(LOGS)/report_func.log
+	MHD_MODE=shift $(call run_script,flow/scripts/report.tcl) 2>&1 | tee $(LOGS)/report_shift.log
 	touch $@
 
 # Clock tree
 $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	$(call stage,cts)
-	MHD_STAGE=4_cts MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_cts_func.log
-	MHD_STAGE=4_cts MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_cts_shift.log
+	MHD_STAGE=4_cts MHD_MODE=func $(call run_script,flow/scripts/report.tcl) 2>&1 | tee $(LOGS)/report_cts_func.log
+	MHD_STAGE=4_cts MHD_MODE=shift $(call run_script,flow/scripts/report.tcl) 2>&1 | tee $(LOGS)/report_cts_shift.log
 	touch $@
 
 # Routing
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	$(call stage,route)
-	MHD_STAGE=6_final MHD_MODE=func $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_final_func.log
-	MHD_STAGE=6_final MHD_MODE=shift $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report_final_shift.log
+	MHD_STAGE=6_final MHD_MODE=func $(call run_script,flow/scripts/report.tcl) 2>&1 | tee $(LOGS)/report_final_func.log
+	MHD_STAGE=6_final MHD_MODE=shift $(call run_script,flow/scripts/report.tcl) 2>&1 | tee $(LOGS)/report_final_shift.log
 	touch $@
 
 # Layout pictures: placement by unit, clock tree, routed layout
 .PHONY: images
 images: route
 	for stage in 3_place 4_cts 6_final; do \
-		MHD_STAGE=$$stage QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOGS)/image_$$stage.log; \
+		MHD_STAGE=$$stage QT_QPA_PLATFORM=offscreen $(call run_script,flow/scripts/image.tcl) 2>&1 | tee $(LOGS)/image_$$stage.log; \
 		for picture in $(BUILD)/$${stage}_*.png; do \
 			convert $$picture -colors 16 PNG8:$$picture; \
 		done; \
@@ -150,8 +185,8 @@ images: route
 # Setup ECO on the routed database, then both modes on its extraction
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(call stage,eco)
-	MHD_MODE=func $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
-	MHD_MODE=shift $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+	MHD_MODE=func $(call run_script,flow/scripts/eco.tcl) 2>&1 | tee $(LOGS)/eco_func.log
+	MHD_MODE=shift $(call run_script,flow/scripts/eco.tcl) 2>&1 | tee $(LOGS)/eco_shift.log
 	touch $@
 
 # GDS of the ECO database, the SRAM layouts merged
@@ -160,7 +195,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/gds.* $(BUILD)/7_eco.gds
-	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(LOGS)/fill.log
+	$(call run_script,flow/scripts/fill.tcl) 2>&1 | tee $(LOGS)/fill.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -180,9 +215,9 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for view in slow fast abstract func shift; do \
-		MHD_VIEW=$$view MHD_VIEWS=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_$$view.log; \
+		MHD_VIEW=$$view MHD_VIEWS=$(VIEWS) $(call run_script,flow/scripts/views.tcl) 2>&1 | tee $(LOGS)/views_$$view.log; \
 	done
-	tests/views/run.sh $(VIEWS) 2>&1 | tee $(LOGS)/views_checks.log
+	$(VIEWS_CHECKS) $(VIEWS) 2>&1 | tee $(LOGS)/views_checks.log
 	touch $@
 
 # Sign-off from a clean checkout
@@ -190,18 +225,32 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/gds.$(GDS_KEY)
 # even when an earlier one fails, and the target fails if any did.
 include tests/scan_shift/Makefile.inc tests/xcheck/Makefile.inc
 
-BLOCKS := mhd mhd4
-signoff:
-	mkdir -p build
-	status=0; \
+BLOCKS := mhd mhd4 mhd4_160
+# At most two 8-thread builds at once on the 15 cores
+SLOTS := 2
+
+# Run a target for each block into build/<target>_<block>.log, at most SLOTS
+# at once, a block starting as another ends; fail if any failed
+define each_block
+	mkdir -p build; \
+	status=0; running=(); \
 	for block in $(BLOCKS); do \
-		echo "signoff: building and signing off $$block, log build/signoff_$$block.log"; \
-		$(MAKE) --no-print-directory DESIGN=$$block signoff-block > build/signoff_$$block.log 2>&1 & \
+		while [ $${#running[@]} -ge $(SLOTS) ]; do \
+			wait -n -p ended "$${running[@]}" || status=1; \
+			running=($$(for pid in "$${running[@]}"; do [ $$pid = $$ended ] || echo $$pid; done)); \
+		done; \
+		echo "$(1): $$block, log build/$(1)_$$block.log"; \
+		$(MAKE) --no-print-directory DESIGN=$$block $(2) > build/$(1)_$$block.log 2>&1 & \
+		running+=($$!); \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in "$${running[@]}"; do wait $$pid || status=1; done
+endef
+
+signoff:
+	$(call each_block,signoff,signoff-block); \
 	for block in $(BLOCKS); do \
 		echo "signoff: $$block"; \
-		grep -E '^SIGNOFF|^scan-sim:.*(PASS|FAIL)|^xcheck:.*(PASS|FAIL)|^clock report: [0-9]' build/signoff_$$block.log || true; \
+		grep -E '^SIGNOFF|^scan-sim:.*(PASS|FAIL)|^xcheck:.*(PASS|FAIL)|^clock report: [0-9]|^views: [0-9]' build/signoff_$$block.log || true; \
 	done; \
 	exit $$status
 
@@ -228,7 +277,7 @@ record:
 # Clock tree figures of the ECO database against the block's targets
 .PHONY: clock-report
 clock-report: eco
-	$(OPENROAD) flow/scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+	$(call run_script,flow/scripts/clock_report.tcl) 2>&1 | tee $(LOGS)/clock_report.log
 
 # Checks
 early: place
@@ -252,26 +301,20 @@ test-block: test-function ci-flow check-floorplan early xcheck scan-sim-placed
 	@echo "test: $(DESIGN): 6 passed, 0 failed"
 
 test: test-model
-	mkdir -p build
-	status=0; \
-	for block in $(BLOCKS); do \
-		echo "test: $$block, log build/test_$$block.log"; \
-		$(MAKE) --no-print-directory DESIGN=$$block test-block > build/test_$$block.log 2>&1 & \
-	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	$(call each_block,test,test-block); \
 	for block in $(BLOCKS); do \
 		grep -E '^SIGNOFF|^test: ' build/test_$$block.log || true; \
 		grep -q "^test: $$block: 6 passed" build/test_$$block.log || { echo "test: $$block FAILED, last lines of build/test_$$block.log:"; tail -40 build/test_$$block.log; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "test: model and 6 checks on each of mhd and mhd4 passed, 0 failed"; \
+	[ $$status -eq 0 ] && echo "test: model and 6 checks on each of $(BLOCKS) passed, 0 failed"; \
 	exit $$status
 
 check-floorplan: place
-	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(call run_script,tests/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log
 
 ci-flow: $(STAMPS)/global_place.$(GLOBAL_KEY)
-	MHD_MODE=func $(OPENROAD) flow/scripts/check_global_place.tcl 2>&1 | tee $(LOGS)/check_global_place_func.log
-	MHD_MODE=shift $(OPENROAD) flow/scripts/check_global_place.tcl 2>&1 | tee $(LOGS)/check_global_place_shift.log
+	MHD_MODE=func $(call run_script,flow/scripts/check_global_place.tcl) 2>&1 | tee $(LOGS)/check_global_place_func.log
+	MHD_MODE=shift $(call run_script,flow/scripts/check_global_place.tcl) 2>&1 | tee $(LOGS)/check_global_place_shift.log
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -279,4 +322,4 @@ clean-flow:
 # Supply feed points for sign-off's static drop, from the power grid
 .PHONY: power-sources
 power-sources: floorplan
-	MHD_SOURCES=$(CURDIR)/signoff/$(DESIGN)_power.toml $(OPENROAD) flow/scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+	MHD_SOURCES=$(CURDIR)/signoff/$(DESIGN)_power.toml $(call run_script,flow/scripts/power_sources.tcl) 2>&1 | tee $(LOGS)/power_sources.log

@@ -23,10 +23,11 @@ set failures 0
 
 # Take the block's own targets
 # Release 1.1 set those of mhd. The four-bin block's spread and hold cells
-# grow with its die and register count.
+# grow with its die and register count. The speed grade mhd4_160 has mhd4's.
 set targets {
   mhd {spread 0.25 leaf 250 hold_cells 1200}
   mhd4 {spread 0.30 leaf 250 hold_cells 1600}
+  mhd4_160 {spread 0.30 leaf 250 hold_cells 1600}
 }
 if {![dict exists $targets [$block getName]]} {
   error "clock report: no targets for block [$block getName]"

@@ -11,9 +11,9 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Take the shared RTL, and a derivative's own top from its folder
 case $design in
   mhd)  bins=3 ;;
-  mhd4) bins=4 ;;
+  mhd4 | mhd4_160) bins=4 ;;
   *)
-    echo "xcheck: FAIL, the design is mhd or mhd4, not $design"
+    echo "xcheck: FAIL, the design is mhd, mhd4 or mhd4_160, not $design"
     exit 1
     ;;
 esac

@@ -23,6 +23,13 @@ recorded in [runs/](runs/), with the routed layout
 
 ## Status
 
+Release 1.3 is in progress: the speed grade `mhd4_160`, the four-bin block
+closed at 160 MHz (6.25 ns) on `mhd4`'s die and pins, built as a third
+block by `make DESIGN=mhd4_160` (specification, Speed grade). It is **not
+signed off** yet: its build, constraints and function checks are in place,
+and its layout is being closed. `mhd` and `mhd4` stay as released in 1.2.1
+below; their stage keys, SDC and RTL files are unchanged.
+
 Release 1.2.1 is the current design: commit bdb224c, which holds its views,
 with run of record signoff-10, `make signoff` of both blocks from a clean
 checkout of that commit. That run ended in **SIGNOFF PASS** for both
