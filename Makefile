@@ -57,6 +57,7 @@ LOGS := $(BUILD)/logs
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
 ifdef GRADE
+GRADE_ECO_SCRIPT := flow/scripts/grade_eco.sh
 FUNC_SDC := constraints/$(GRADE)/mhd_func.sdc
 SESSION := flow/scripts/open.tcl flow/scripts/grade.tcl $(FUNC_SDC) constraints/$(GRADE)/mhd_flow.sdc constraints/mhd_flow_targets.sdc
 else
@@ -76,7 +77,7 @@ STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tc
 PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/clock_leaves.tcl constraints/mhd_shift.sdc)
 CTS_KEY := $(call content_key,$(PLACE_KEY) $(TREE_BALANCE),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl)
-ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc)
+ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc $(GRADE_ECO_SCRIPT))
 GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
 ifdef GRADE
 VIEWS_CHECKS := tests/$(GRADE)/run.sh
@@ -185,6 +186,7 @@ images: route
 # Setup ECO on the routed database, then both modes on its extraction
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(call stage,eco)
+	$(if $(GRADE),$(GRADE_ECO_SCRIPT) $(BUILD) $(OPENROAD) 2>&1 | tee $(LOGS)/grade_eco.log)
 	MHD_MODE=func $(call run_script,flow/scripts/eco.tcl) 2>&1 | tee $(LOGS)/eco_func.log
 	MHD_MODE=shift $(call run_script,flow/scripts/eco.tcl) 2>&1 | tee $(LOGS)/eco_shift.log
 	touch $@
