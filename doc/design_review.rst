@@ -8,7 +8,8 @@ first review, S1 and S2 from a second one, C1 to C8 from a reading of
 the clock-tree plan of release 1.1 (specification, Clock tree), M1 to M6
 from a reading of the four-bin derivative's plan and its locked limits, and
 D1 to D7 from a second reading of that plan as the specification states it
-(specification, Four-bin derivative). Every bench run named below passes
+(specification, Four-bin derivative). The speed grade's findings S1 to S5
+have a table of their own, below. Every bench run named below passes
 on the design as it stands, in the CI run of each landing; the clock-tree
 and routing runs are named where they have been made.
 
@@ -336,6 +337,67 @@ and routing runs are named where they have been made.
      - No change: ``tests/cases`` holds the locked three-bin cases
        unchanged, and the generator writes the four-bin set beside it.
      - the model's test that the committed vectors equal the generator's.
+
+Speed grade ``mhd4_160``
+------------------------
+
+One reader reviewed the speed grade's plan and its locked limits against
+the requirements and release 1.2.1 (specification, Speed grade
+``mhd4_160``). Its findings are numbered S1 to S5 here; they are not the
+second review's S1 and S2 in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The new period could reach the flow only through the released SDC
+       files, which every stage key of ``mhd`` and ``mhd4`` hashes: editing
+       them rebuilds both released blocks, and not editing them repairs the
+       grade at 7.27 ns.
+     - serious
+     - The grade has its own functional and flow constraints
+       (``constraints/mhd4_160/``), read in place of the released ones by
+       the grade's session (``flow/scripts/grade.tcl``), chosen by
+       ``DESIGN=mhd4_160``. No RTL change is part of the grade.
+     - all twelve stage keys of both released blocks printed before and
+       after the change, equal. The ``cmp`` of the released blocks' netlists,
+       placed, tree and ECO layouts against release 1.2.1's build belongs to
+       the release run, which has not been made.
+   * - S2
+     - Any landing for the grade changes the released views' header line,
+       so ``rebuilt`` fails for ``mhd`` and ``mhd4``.
+     - moderate
+     - The released views are committed again with only that line changed.
+     - ``diff`` of the re-committed views: six header lines, 680ac31 to
+       9cf9a9d, nothing else; ``rebuilt`` in the release run's ``make
+       signoff``, not yet made.
+   * - S3
+     - Synthesis at 6.25 ns would change nothing, and a synthesis that did
+       would break the 56% outline rule.
+     - moderate
+     - Synthesis is ``mhd4``'s; the grade is closed in the layout.
+     - ``cmp`` of the grade's netlist with ``mhd4``'s, top name mapped;
+       the floorplan check's starting utilization (55.99%, mhd4_160-01).
+   * - S4
+     - Pins were allowed to move, so the grade would not drop into
+       ``mhd4``'s place.
+     - serious
+     - Pins, layers, shapes and order are ``mhd4``'s exactly.
+     - the views check ``compare_pins`` against ``views/mhd4.lef``, seen to
+       fail on a pin moved by one track, passing on the grade's abstract
+       (360 pins, 404 shapes, mhd4_160-01); the locked die goal.
+   * - S5
+     - The throughput limit kept 540 cycles, 75.9 Msymbol/s at 6.25 ns.
+     - moderate
+     - ``bench_burst_cycles`` at most 512 in the grade's locked limits.
+     - sign-off's goal on the workload run at 6.25 ns (512 cycles,
+       mhd4_160-01).
 
 Mutant survivors
 ----------------

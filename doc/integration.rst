@@ -405,3 +405,36 @@ registers, against 0.20 ns in ``mhd``.
 As for ``mhd``, Activ, Metal2 and Metal3 lie under the chip's global 35%
 and TopMetal2 is empty: the chip's fill and grid must bring them up.
 Metal2's lowest window, 25.9%, is 0.9 points over the window rule.
+
+The speed grade ``mhd4_160``
+----------------------------
+
+``mhd4_160`` is ``mhd4`` closed at 160 MHz (6.25 ns) and sold at
+80 Msymbol/s, one 256-symbol burst every 512 cycles (specification, Speed
+grade ``mhd4_160``). It takes ``mhd4``'s place in the chip unchanged: the
+same die of 1759.68 x 1175.58 um, and the same 358 signal pins with the
+same layers, rectangles and order, which the grade's views checks compare
+with ``views/mhd4.lef`` (``tests/mhd4_160/compare_pins.py``). The supply
+straps and feed points are ``mhd4``'s too. A chip instantiates one of
+``mhd``, ``mhd4`` and ``mhd4_160``.
+
+Choose ``mhd4_160`` when the return link's symbol rate exceeds 65 Msymbol/s
+and ``clk`` runs above 137.5 MHz, up to 160 MHz; choose ``mhd4`` otherwise,
+since the grade costs power: 119.9 mW at typical on the workload at
+6.25 ns, against ``mhd4``'s 101.3 mW at 7.27 ns, with 54,096 cells placed
+against 53,845 (runs mhd4_160-01 and signoff-10). Its clock spread misses
+its target (README), though hold is met at every corner. The chip's side of every budget is unchanged: the port
+budgets are the same absolute figures from the mean register arrival
+(2.9, 3.6, 8 and 3.3 ns), because the chip's wires behind them do not get
+faster, and ``pclk``, scan shift, resets, BIST and the guarantees above are
+``mhd4``'s. At 160 MHz those budgets are a larger share of the period, so
+the chip's paths to the grade must meet them at 6.25 ns.
+
+The grade's views are ``views/mhd4_160.lef``, ``views/mhd4_160_slow.lib``
+and ``views/mhd4_160_fast.lib``, and all of them in ``build/mhd4_160/views``
+after ``make DESIGN=mhd4_160 views``. The Liberty views are written at
+6.25 ns from the grade's functional constraints, each corner in a session
+of its own, with the sections above holding for them with the names changed
+(``mhd4_160_top.v``, ``mhd4_160_func.sdc``, ``mhd4_160_shift.sdc``). A
+chip timed with ``mhd4``'s Liberty at 160 MHz would read ``mhd4``'s
+clock-to-output and insertion delays, not the grade's: use the grade's own.

@@ -564,7 +564,9 @@ record signoff-09, and holds both ``mhd``, unchanged from release 1.1, and
 the four-bin block ``mhd4`` (Four-bin derivative). Release 1.2.1 is commit
 bdb224c, with run of record signoff-10; it changes only the bench (Mutant
 survivors) and the Makefile, whose ``make signoff`` compares both blocks'
-figures with their record, and its layout is release 1.2's.
+figures with their record, and its layout is release 1.2's. Release 1.3
+adds the speed grade ``mhd4_160`` (Speed grade ``mhd4_160``) and leaves
+``mhd`` and ``mhd4`` as released.
 
 The same bench serves both blocks. The defines ``MHD_NUM_BINS``, ``MHD_TOP``
 and ``MHD_CASES`` select the bin count, the top module and the case folder,
@@ -676,7 +678,11 @@ in, so none of them is caught only by an assertion.
 
 With these, ``mhd`` catches 30 of 30 mutants and 18 of 20 in control logic,
 and ``mhd4`` 28 of 30 and 19 of 20; release 1.2 caught 29, 18, 26 and 19
-(run signoff-10 against signoff-09). The bench does not reach
+(run signoff-10 against signoff-09). The speed grade ``mhd4_160`` is the
+same RTL at four bins under another name, and sign-off draws the same
+mutants for it: it catches 28 of 30 and 19 of 20, and its three survivors
+are ``mhd4``'s 9, 27 and 106, argued above (sign-off's function checks of
+the grade at 6.25 ns). The bench does not reach
 ``TRUNC_COUNT``'s bits 6 and 7 or its wrap from 255 to 0, nor
 ``BURST_COUNT`` above bit 6: a run counts at most 80 bursts and 40
 truncated ones. With two truncated bursts a replay, the wrap would take 128
@@ -1355,3 +1361,264 @@ The clock report (``flow/scripts/clock_report.tcl``) takes each block's own
 targets by the database's block name and prints the margin of each figure.
 Sign-off measures both power figures, and each bound is a goal of the
 block's sign-off configuration, as is the die area of the frozen outline.
+
+Speed grade ``mhd4_160``
+------------------------
+
+``mhd4_160`` is the four-bin block closed at 160 MHz (6.25 ns) and sold at
+80 Msymbol/s: one 256-symbol burst every 512 cycles, 3.2 us. It is the same
+frozen RTL at ``NUM_BINS = 4`` under its own name, hardened as a third flat
+block on ``mhd4``'s outline and pins, so that it takes ``mhd4``'s place in
+a chip unchanged. Only the core clock changes: every other target of the
+requirements holds as for ``mhd4`` (5% OCV, 220 ps setup and 50 ps hold
+uncertainty, hold at slow and fast, APB at 50 MHz, scan shift at 25 MHz,
+eight chains, the clock gates, Metal1 to TopMetal1, static drop within 3%
+per rail). The port budgets stay the requirements' absolute figures from the
+mean clock arrival, since the chip's wires behind them do not get faster.
+``mhd`` and ``mhd4`` stay as released in 1.2.1.
+
+Names and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mhd4``
+     - ``mhd4_160``
+   * - top module, LEF macro, Liberty cell, GDS top cell
+     - ``mhd4``
+     - ``mhd4_160``
+   * - top file
+     - ``rtl/mhd4/mhd4.sv``
+     - ``rtl/mhd4_160/mhd4_160.sv``, ``mhd`` at four bins under the name
+       ``mhd4_160``, made the top by ``flow/scripts/grade_top.tcl``
+   * - design description
+     - ``design_mhd4.json``
+     - ``design_mhd4_160.json``: ``mhd4``'s twelve runs and seeds, each with
+       ``+period_ns=6.25``
+   * - sign-off configuration and limits
+     - ``signoff/mhd4.toml``, ``signoff/mhd4.limits.toml``
+     - ``signoff/mhd4_160.toml``, ``signoff/mhd4_160.limits.toml``
+   * - functional and flow constraints
+     - ``constraints/mhd_func.sdc``, ``constraints/mhd_flow.sdc``
+     - ``constraints/mhd4_160/mhd_func.sdc``,
+       ``constraints/mhd4_160/mhd_flow.sdc``
+   * - shift constraints, flow targets
+     - ``constraints/mhd_shift.sdc``, ``constraints/mhd_flow_targets.sdc``
+     - the same files, which hold no core period
+   * - feed points, build tree, views
+     - ``signoff/mhd4_power.toml``, ``build/mhd4/``
+     - ``signoff/mhd4_160_power.toml`` (equal to ``mhd4``'s),
+       ``build/mhd4_160/``
+   * - views checks, clock-report targets
+     - ``tests/views/``, ``mhd4``'s row
+     - ``tests/mhd4_160/`` with the pin check, ``mhd4_160``'s row (equal to
+       ``mhd4``'s)
+   * - ``power_mw``, ``clock_power_mw`` goals, typical, workload
+     - 105 and 25 mW
+     - 122 and 29 mW, ``mhd4``'s scaled by 7.2727 / 6.25
+   * - cycles per 256-symbol burst
+     - at most 540
+     - at most 512
+
+The grade's functional file is the released one with 6.25 ns in the clock
+and in the three one-period delay bounds (``rst_n``, and the two crossings
+between ``clk`` and ``pclk``); every other line is the same.
+
+How the grade reaches the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released SDC files, the RTL and every flow script are inputs of every
+stage key of ``mhd`` and ``mhd4``, so none of them changes. The make setting
+``DESIGN=mhd4_160`` runs each released stage script through the grade's
+session, ``flow/scripts/grade.tcl``: a file that a script reads by
+``source``, ``read_sdc``, ``read_verilog`` or ``open`` from
+``constraints/`` or ``tests/views/`` is taken from ``constraints/mhd4_160/``
+or ``tests/mhd4_160/`` where a file of the same name lies there, and each
+such file is named in the stage's log. The grade's stage keys hash the
+grade's files and the session. All twelve stage keys of ``mhd`` and of
+``mhd4`` were printed before and after the grade was added and are equal.
+
+Synthesis is ``mhd4``'s. ``ABC_AREA = 1`` runs the flow's delay script,
+which the period does not reach, so the grade's netlist equals ``mhd4``'s
+with the top name mapped (``cmp`` after replacing ``mhd4_160`` by ``mhd4``),
+and its starting utilization on the frozen die is ``mhd4``'s 55.99%. The
+closure is in the layout.
+
+Same place in the chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is ``mhd4``'s frozen 1759.68 x 1175.58 um (the locked
+``die_area_um2`` goal), placed by the same floorplan script, and the pins
+are placed by the same rules. The views checks of the grade
+(``tests/mhd4_160/run.sh``) add a pin check,
+``tests/mhd4_160/compare_pins.py``, that compares the grade's abstract with
+``views/mhd4.lef``: the die size, the pins' order, and each pin's
+direction, use, layers and rectangles must be equal. Antenna figures are
+left out, since each block's routing gives its own. The check was seen to
+fail on a copy of ``views/mhd4.lef`` with ``apb_addr[0]`` moved by one
+Metal2 track (0.48 um), and on ``views/mhd.lef``. Every port is registered
+at its edge, so a path that misses is fixed inside the block.
+
+Closure by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup slack of each path class at slow, at 6.25 ns with scan,
+clock gates, 5% OCV and 220 ps of uncertainty, through the flow (run
+mhd4_160-01; a class over 1.0 ns reads "> 1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - placement, ideal clocks
+     - clock tree, placement parasitics
+     - global routes, before their repair
+     - routed, extracted
+     - ECO pass 3, extracted
+   * - derotator to branch metric
+     - +0.132
+     - +0.051
+     - -0.995
+     - +0.166
+     - +0.166
+   * - SRAM read into the capture registers
+     - -0.108
+     - +0.388
+     - +0.245
+     - +0.348
+     - +0.349
+   * - stop register to the gates' and SRAMs' enables
+     - > 1
+     - +0.827
+     - -2.131
+     - > 1
+     - > 1
+   * - metric store write word
+     - +0.223
+     - +0.187
+     - -0.286
+     - -0.361
+     - +0.125
+   * - sample buffer write address
+     - > 1
+     - > 1
+     - > 1
+     - > 1
+     - > 1
+   * - ACS loop
+     - +0.656
+     - +0.612
+     - +0.196
+     - +0.332
+     - +0.528
+   * - every path
+     - -0.108
+     - +0.051
+     - -2.131 (-0.71 after the stage's repairs)
+     - -0.361
+     - +0.125
+
+What each class needed:
+
+* **SRAM read.** With ideal clocks the SRAM and its capture register share
+  one clock edge, and the 5.2 ns access misses by 0.108 ns. The tree clocks
+  the stores about 0.7 ns before the mean register (1.44 to 1.57 ns against
+  2.215 ns at the tree stage), which gives the read the time it needs and
+  leaves the stores' inputs over 1 ns. No change to the SRAM clock offset
+  was needed.
+* **Derotator to branch metric.** The cones are still mostly size-1
+  gates, 24 levels deep, after placement's repair at 6.25 ns, and the class
+  kept +0.166 ns once extracted. Its launch arrives about 0.2 ns after its
+  capture (2.057 against 1.842 ns for bin 0's worst pair at the tree
+  stage), which the class can afford; no clock arrival was set for it.
+* **Stop.** The stop tree that the placement's repair built reaches every
+  enable with over 0.8 ns at the tree stage and over 1 ns once extracted; no
+  repeater plan was needed. The global-route reading of -2.131 ns is that of
+  the unrepaired global routes, whose slews the route stage's
+  ``repair_design`` mends before detailed routing.
+* **Metric store write word.** The only class that missed once
+  extracted: from bin 3's ``half_best_low[1]`` through a 28-gate comparison
+  chain into the bits of the store's write word (``word9``). On the routed
+  database its launch leaf arrived 0.41 ns after the capture registers'
+  leaf (2.262 against 1.848 ns), and the capture pin saw a 0.61 ns slew
+  from an ``sg13g2_xnor2_1``. The ECO passes sized the chain's gates
+  (``sg13g2_nand2_1`` to ``_2``, the repair buffers to ``sg13g2_buf_4`` and
+  ``_8``), which took the data arrival from 7.858 to 7.349 ns and the class
+  to +0.125 ns.
+* **ACS loop** is not among the worst 100 endpoints at any stage.
+
+The global routes read setup 0.76 ns worse than the tree stage, against
+0.25 ns for ``mhd4`` at 7.27 ns, and the route stage's own repairs left
+-0.71 ns, outside the 5% of the period (0.31 ns) that should be met before
+detailed routing. The route was kept, since this flow's global routes read
+setup pessimistically (``mhd4``: +0.21 ns at global route, +0.66 ns once
+extracted), and the extraction read -0.361 ns with one class missing.
+
+ECO passes
+~~~~~~~~~~
+
+The released ECO (``flow/scripts/eco.tcl``) balances the clock leaves on the
+extraction, repairs slew, capacitance and fanout, sizes the gates of failing
+setup paths and mends hold at both corners, then routes the changed nets and
+extracts again. At 6.25 ns its own edits left misses on the new extraction
+(mhd4_160-01): setup -0.031 ns, hold -0.109 ns at slow at bin 3's store
+inputs behind a leaf driver that it had sized up, and a ninth load on one
+new buffer. For the grade only, ``flow/scripts/grade_eco.sh`` runs the same
+script again on the last pass's database and extraction, in a folder of its
+own, until both modes meet setup, hold and the electrical limits at both
+corners, for at most three passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - setup, slow
+     - hold, slow
+     - hold, fast
+     - what it changed
+   * - 1 (the released ECO)
+     - -0.031
+     - -0.109
+     - -0.030
+     - 111 leaf drivers sized up, 135 buffers for early registers, sizing, 27
+       hold cells
+   * - 2
+     - +0.124
+     - -0.055
+     - -0.068
+     - 19 leaf drivers, 2 buffers, 11 hold cells; the leaf resizes moved bin
+       3's arrivals after its hold repair
+   * - 3
+     - +0.125
+     - +0.046
+     - +0.031
+     - 1 leaf driver, 15 hold cells, 15 nets routed again
+
+The grade's figures against its targets, and ``mhd4``'s beside them, are in
+the README (run mhd4_160-01).
+
+Clock spread
+~~~~~~~~~~~~
+
+The grade keeps ``mhd4``'s clock targets (Clock tree and targets). Its
+longest leaf (180 um) and hold cells (1,135) meet them; its register
+arrival spread at slow does not: 0.477 ns against at most 0.30 ns (clock
+report of mhd4_160-01; sign-off's clock skew reads the same). Hold, which
+the spread target protects, is met at every corner in both modes, and the
+port-register skew is 0.210 ns against sign-off's 0.5 ns.
+
+The late registers lie below tree nets that cross a store. The tree builder
+put the first two levels of bin 2's gated tree north of store 2, across it
+from bin 2's gate and registers, and seven level-5 buffers of bin 3 in bin
+2's band, across store 3 from their leaves. The leaves below them are
+already ``sg13g2_buf_16``, so the ECO's leaf sizing cannot bring them to the
+median. Moving those buffers beside their loads in the tree stage (run
+mhd4_160-02) took bin 2's late bulk away but left the bin early as a whole,
+which the balancing then split into two groups, and did not reach the
+latest registers (bin 3's leaves two levels below a wide-leaf split at the
+die's south edge, and BIST registers below the tree stage's early-register
+buffers); the spread fell to 0.466 ns only, and store 2's clock buffer took
+ten loads against the limit of eight. The step was not kept. The target
+stays open after these two attempts (README).

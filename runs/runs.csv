@@ -40,3 +40,5 @@ mhd4-03 V3,ECO (as V1 with a sizing tolerance of 0.04 ns; signoff --only),0.747,
 mhd4-03 E5,ECO on V2's routing (late leaves resized and early nets buffered on the extraction; signoff --only),0.663,0.00,0.054,14.22,0,0,not kept,not kept,not kept
 signoff-09,make signoff from a clean checkout of 9999c4d; --release on c94beee: SIGNOFF PASS for mhd and mhd4,0.663 (mhd4),0.00,0.054 (mhd4),14.22 (mhd4),0,0,903190 (mhd4),1332166 (mhd4),53845 (mhd4)
 signoff-10,make signoff from a clean checkout of bdb224c (views included) and --release on it: SIGNOFF PASS for mhd and mhd4; layout as signoff-09,0.663 (mhd4),0.00,0.054 (mhd4),14.22 (mhd4),0,0,903190 (mhd4),1332166 (mhd4),53845 (mhd4)
+mhd4_160-01,ECO pass 3 and sign-off (first pass of the speed grade at 6.25 ns; signoff --record on the build of 9cf9a9d),0.125,0.00,0.031,14.37,0,0,909337,1338314,54096
+mhd4_160-02,ECO pass 3 (tree buffers moved beside their loads across a store; not kept),0.119,0.00,0.055,14.43,0,0,not kept,not kept,not kept

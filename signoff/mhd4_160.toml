@@ -147,3 +147,16 @@ max = 29
 [[goal]]
 figure = "power_mw"
 max = 122
+
+# Hand-off views, committed and written again by make views
+[[rebuilt]]
+committed = "views/mhd4_160.lef"
+built = "build/mhd4_160/views/mhd4_160.lef"
+
+[[rebuilt]]
+committed = "views/mhd4_160_slow.lib"
+built = "build/mhd4_160/views/mhd4_160_slow.lib"
+
+[[rebuilt]]
+committed = "views/mhd4_160_fast.lib"
+built = "build/mhd4_160/views/mhd4_160_fast.lib"

@@ -23,12 +23,18 @@ recorded in [runs/](runs/), with the routed layout
 
 ## Status
 
-Release 1.3 is in progress: the speed grade `mhd4_160`, the four-bin block
-closed at 160 MHz (6.25 ns) on `mhd4`'s die and pins, built as a third
-block by `make DESIGN=mhd4_160` (specification, Speed grade). It is **not
-signed off** yet: its build, constraints and function checks are in place,
-and its layout is being closed. `mhd` and `mhd4` stay as released in 1.2.1
-below; their stage keys, SDC and RTL files are unchanged.
+Release 1.3 is in progress and **not released**: the speed grade
+`mhd4_160`, the four-bin block closed at 160 MHz (6.25 ns) on `mhd4`'s die
+and pins, built as a third block by `make DESIGN=mhd4_160`
+(specification, Speed grade `mhd4_160`; section below). Its layout meets
+setup, hold, power, drop, the pins of `mhd4` and every sign-off check on
+this machine's build of commit 9cf9a9d (run mhd4_160-01, `make record
+DESIGN=mhd4_160`), but misses its clock spread target (0.477 ns against
+0.30 ns) after two attempts, and the release run (a clean-checkout `make
+signoff` of all three blocks, then `--release` on each) has not been made.
+`mhd` and `mhd4` stay as released in 1.2.1 below: their SDC and RTL files
+and all their stage keys are unchanged, and their views changed only in the
+header line that names the sources' last commit (now 9cf9a9d).
 
 Release 1.2.1 is the current design: commit bdb224c, which holds its views,
 with run of record signoff-10, `make signoff` of both blocks from a clean
@@ -169,7 +175,7 @@ configuration is the top file `rtl/mhd4/mhd4.sv`, `design_mhd4.json`,
 `signoff/mhd4.toml` with the locked `signoff/mhd4.limits.toml`, the
 four-bin cases in `tests/cases4` and the frozen outline of
 1759.68 x 1175.58 um. `make DESIGN=mhd4 <stage>` builds it under
-`build/mhd4`, and `make test` and `make signoff` cover both blocks.
+`build/mhd4`, and `make test` and `make signoff` cover every block.
 
 Its clock recipe is release 1.1's with five steps of its own: clocks on
 Metal4 to TopMetal1, wide leaves split under full parents, leaves across a
@@ -205,6 +211,67 @@ count is 66% over the plan's 32,500 (`mhd`: 26%), within the locked ceiling
 of 65,000. Pictures of signoff-09: [runs/mhd4_units.png](runs/mhd4_units.png),
 [runs/mhd4_route.png](runs/mhd4_route.png),
 [runs/mhd4_clock.png](runs/mhd4_clock.png).
+
+## Speed grade `mhd4_160`
+
+`mhd4_160` is `mhd4` at 6.25 ns: the same frozen RTL at four bins under its
+own name (`rtl/mhd4_160/mhd4_160.sv`), with `design_mhd4_160.json` (the
+bench's twelve runs at `+period_ns=6.25`), `signoff/mhd4_160.toml` with the
+locked `signoff/mhd4_160.limits.toml`, its own functional and flow
+constraints in `constraints/mhd4_160/`, and `mhd4`'s die, pins, feed
+points and clock targets. Its stages run the released scripts through the
+grade's session `flow/scripts/grade.tcl`, which reads the grade's
+constraints in place of the released ones, so that `mhd`'s and `mhd4`'s
+stage keys stay as they were; and its ECO runs the released ECO script up
+to three times on the extraction (`flow/scripts/grade_eco.sh`). Its
+netlist is `mhd4`'s with the top renamed (`cmp`). Its views checks
+(`tests/mhd4_160/run.sh`) add a pin check against `views/mhd4.lef`. The
+closure by path class is in the specification and in runs mhd4_160-01
+and mhd4_160-02.
+
+| Figure | Target | `mhd4` (signoff-10) | `mhd4_160` (mhd4_160-01) |
+| --- | --- | --- | --- |
+| period | | 7.2727 ns | 6.25 ns |
+| setup at slow (typical, fast) | slack >= 0 | +0.663 (+2.47, +2.86) ns | +0.125 (+1.45, +2.02) ns |
+| hold at slow, typical, fast, both modes | slack >= 0 | +0.241, +0.137, +0.054 ns | +0.046, +0.050, +0.031 ns |
+| scan shift setup | slack >= 0 | +14.22 ns | +14.37 ns |
+| cycles per 256-symbol burst | 540 (`mhd4`), 512 (`mhd4_160`) | 512 | 512 |
+| `power_mw`, typical, workload at the block's period | 105 (`mhd4`), 122 mW (`mhd4_160`) | 101.3 mW | 119.9 mW |
+| `clock_power_mw` | 25 (`mhd4`), 29 mW (`mhd4_160`) | 21.8 mW | 27.5 mW |
+| static drop per rail | within 3% | 0.16% | 0.11% (1.34 mV) |
+| clk register arrival spread at slow | at most 0.30 ns | 0.267 ns | **0.477 ns, missed** |
+| longest routed clk leaf net | at most 250 um | 180 um | 180 um |
+| hold delay cells | at most 1,600 | 1,158 | 1,135 |
+| port-register clock skew at slow | at most 0.5 ns | | 0.210 ns |
+| die and pins | `mhd4`'s | 1759.68 x 1175.58 um | the same; 360 pins and 404 shapes equal to `views/mhd4.lef`'s |
+| cells as placed | ceiling 65,000 | 53,845 | 54,096 |
+| utilization of the core | | 66.1% | 66.4% |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 100%, 100%, 28/30, 19/20 | 100%, 100%, 28/30, 19/20 |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| verdict | SIGNOFF PASS | `--release`, signoff-10 | `make record` on this machine's build of 9cf9a9d; no release run yet |
+
+The grade's three mutant survivors are `mhd4`'s 9, 27 and 106, with the
+arguments of the specification's Mutant survivors. Pictures of
+mhd4_160-01: [runs/mhd4_160_units.png](runs/mhd4_160_units.png),
+[runs/mhd4_160_route.png](runs/mhd4_160_route.png),
+[runs/mhd4_160_clock.png](runs/mhd4_160_clock.png).
+
+Open for the grade:
+
+- **Clock spread**, 0.477 ns against 0.30 ns, after two attempts:
+  mhd4_160-01 (the released clock recipe and three ECO passes) and
+  mhd4_160-02 (tree buffers moved beside their loads across a store: 0.466
+  ns and a fanout miss, not kept). The latest registers sit below tree
+  nets that cross a store, with leaves already at the largest driver. Hold
+  is met everywhere.
+- **Global route** read -0.71 ns after the route stage's repairs, outside
+  the 5% of the period that should be met before detailed routing; the
+  route was kept because this flow's global routes read setup
+  pessimistically, and the extraction read -0.36 ns, closed by the ECO.
+- **Release run**: the clean-checkout `make signoff` of the three blocks,
+  `--release` on each, and the `cmp` of the released blocks against
+  release 1.2.1's build have not been made.
+- `power_mw` is 119.9 mW against its goal of 122, 1.7% in hand.
 
 ## Releases
 
@@ -264,22 +331,26 @@ signed off.
 make test
 ```
 
-runs the model's tests, and for each block, `mhd` and `mhd4` side by side,
+runs the model's tests, and for each block, `mhd`, `mhd4` and `mhd4_160`,
+at most two at once,
 the bench with coverage and mutants under `signoff`, the flow through
 placement with its constraint checks, the floorplan and scan-chain check,
 `signoff run --early` on the placed database, the four-state simulation and
 the scan shift through the placed chains. Each block's log is
-`build/test_<block>.log`. CI runs the same command, in about 11 minutes on
-this machine (676 s for bdb224c).
+`build/test_<block>.log`. CI runs the same command, in about 22 minutes on
+this machine for the three blocks (1,289 s for 39882df, with a routing run
+beside it; 676 s for bdb224c's two blocks).
 
 `make signoff` builds everything from a clean checkout to the filled GDS,
 the hand-off views and the pictures, and runs the whole sign-off, the
 gate-level scan-shift simulation of the routed netlist, the four-state
-simulation and the clock report, for both blocks side by side (logs
-`build/signoff_mhd.log` and `build/signoff_mhd4.log`). Its `record` check
+simulation and the clock report, for the three blocks, at most two at
+once, a block starting as another ends (logs `build/signoff_<block>.log`). Its `record` check
 compares each block's main figures with its row of `runs/signoff.csv`
 (within 2%), so a build that moves them fails. It took 84 minutes at
-eight threads a block (signoff-10).
+eight threads a block for two blocks (signoff-10); `mhd4_160`'s ECO passes
+and DRC (33 minutes) make its part the longest. A block whose clock report
+misses a target makes `make signoff` exit 1, as `mhd4_160`'s does today.
 
 ```
 make record DESIGN=mhd4
