@@ -1520,6 +1520,12 @@ mhd4_160-01; a class over 1.0 ns reads "> 1"):
      - -0.361
      - +0.125
 
+The plan had estimated about 40 endpoints within 0.4 ns of the worst on
+``mhd4``'s routed layout timed at 6.25 ns. Timed so (``mhd4``'s ECO
+database and extraction from a build of cf6ceb5, whose layout release
+1.2.1 keeps, with the grade's functional constraints), 4 endpoints fail, worst -0.36 ns and TNS -0.54 ns, all in the
+store write class, and 7 lie within 0.4 ns of the worst.
+
 What each class needed:
 
 * **SRAM read.** With ideal clocks the SRAM and its capture register share

@@ -173,3 +173,9 @@ setup +0.125 ns and hold +0.046 ns at slow, +0.031 ns at fast, both modes;
 29); static drop 0.112% (VDD) and 0.100% (VSS); clock skew 0.477 ns;
 port-register skew 0.210 ns (at most 0.5); clock slew at typical 116.5 ps;
 DRC, LVS, antennas and routing clean; bench 512 cycles a burst.
+
+With the views committed (33b613b) and ``[[rebuilt]]`` entries in the
+configuration, ``make record DESIGN=mhd4_160`` on the same build wrote the
+grade's row of ``runs/signoff.csv`` and ended in ``SIGNOFF PASS mhd4_160:
+31 passed; not applicable: frozen, levels, record``. Its figures equal the
+run above.

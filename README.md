@@ -28,8 +28,9 @@ Release 1.3 is in progress and **not released**: the speed grade
 and pins, built as a third block by `make DESIGN=mhd4_160`
 (specification, Speed grade `mhd4_160`; section below). Its layout meets
 setup, hold, power, drop, the pins of `mhd4` and every sign-off check on
-this machine's build of commit 9cf9a9d (run mhd4_160-01, `make record
-DESIGN=mhd4_160`), but misses its clock spread target (0.477 ns against
+this machine's build of commit 9cf9a9d: `make record DESIGN=mhd4_160` ended
+in SIGNOFF PASS, 31 passed, `rebuilt` compared, `record` not applicable
+while recording (run mhd4_160-01). It misses its clock spread target (0.477 ns against
 0.30 ns) after two attempts, and the release run (a clean-checkout `make
 signoff` of all three blocks, then `--release` on each) has not been made.
 `mhd` and `mhd4` stay as released in 1.2.1 below: their SDC and RTL files
@@ -248,7 +249,7 @@ and mhd4_160-02.
 | utilization of the core | | 66.1% | 66.4% |
 | bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 100%, 100%, 28/30, 19/20 | 100%, 100%, 28/30, 19/20 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| verdict | SIGNOFF PASS | `--release`, signoff-10 | `make record` on this machine's build of 9cf9a9d; no release run yet |
+| verdict | SIGNOFF PASS | `--release`, signoff-10 | SIGNOFF PASS of `make record` on this machine's build of 9cf9a9d (31 passed); no release run yet |
 
 The grade's three mutant survivors are `mhd4`'s 9, 27 and 106, with the
 arguments of the specification's Mutant survivors. Pictures of
