@@ -1458,8 +1458,10 @@ are placed by the same rules. The views checks of the grade
 direction, use, layers and rectangles must be equal. Antenna figures are
 left out, since each block's routing gives its own. The check was seen to
 fail on a copy of ``views/mhd4.lef`` with ``apb_addr[0]`` moved by one
-Metal2 track (0.48 um), and on ``views/mhd.lef``. Every port is registered
-at its edge, so a path that misses is fixed inside the block.
+Metal2 track (0.48 um), and on ``views/mhd.lef``. The port paths meet the
+same absolute budgets as ``mhd4``'s at 6.25 ns (sign-off's slack and
+constrained checks, run mhd4_160-01), so no pin had to move; a port path
+that missed would be fixed inside the block.
 
 Closure by path class
 ~~~~~~~~~~~~~~~~~~~~~

@@ -143,7 +143,13 @@ configuration, outline, clock recipe, views, integration notes and targets,
 every one met. For release 1.2.1, every mutant that survived release 1.2's
 draws has a test at the ports or an argument from the RTL in the
 specification, and `make signoff` compares both blocks' recorded figures.
-`signoff/pending` holds no row.
+For release 1.3 so far: the speed grade `mhd4_160` as a third block that
+leaves the released two alone, with its constraints, function checks at
+6.25 ns, layout closed in setup, hold, power and drop, `mhd4`'s die and
+pins checked against `views/mhd4.lef`, its views and its recorded figures;
+open are its clock spread and the release run (Speed grade `mhd4_160`,
+below). `signoff/pending` holds no row: every sign-off check of the three
+blocks passes on this machine's builds.
 
 Not checked by the block: the kit's global density minimums (Activ, Metal2
 and Metal3 at 35%, TopMetal2 at 25%), which the chip's fill and TopMetal2
