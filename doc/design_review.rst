@@ -366,17 +366,19 @@ second review's S1 and S2 in the table above.
        the grade's session (``flow/scripts/grade.tcl``), chosen by
        ``DESIGN=mhd4_160``. No RTL change is part of the grade.
      - all twelve stage keys of both released blocks printed before and
-       after the change, equal. The ``cmp`` of the released blocks' netlists,
-       placed, tree and ECO layouts against release 1.2.1's build belongs to
-       the release run, which has not been made.
+       after the change, equal; ``cmp`` of both released blocks' netlists,
+       placed, tree and ECO layouts, rebuilt from 33b613b, against release
+       1.2.1's build: equal, and the GDS equal apart from dates (run
+       compare-01).
    * - S2
      - Any landing for the grade changes the released views' header line,
        so ``rebuilt`` fails for ``mhd`` and ``mhd4``.
      - moderate
      - The released views are committed again with only that line changed.
      - ``diff`` of the re-committed views: six header lines, 680ac31 to
-       9cf9a9d, nothing else; ``rebuilt`` in the release run's ``make
-       signoff``, not yet made.
+       9cf9a9d, nothing else; ``rebuilt`` and ``record`` passing for both
+       released blocks in a sign-off of the rebuild from 33b613b (SIGNOFF
+       PASS, 32 passed each, run compare-01).
    * - S3
      - Synthesis at 6.25 ns would change nothing, and a synthesis that did
        would break the 56% outline rule.

@@ -35,7 +35,12 @@ while recording (run mhd4_160-01). It misses its clock spread target (0.477 ns a
 signoff` of all three blocks, then `--release` on each) has not been made.
 `mhd` and `mhd4` stay as released in 1.2.1 below: their SDC and RTL files
 and all their stage keys are unchanged, and their views changed only in the
-header line that names the sources' last commit (now 9cf9a9d).
+header line that names the sources' last commit (now 9cf9a9d). Rebuilt
+from a clean clone of 33b613b, both blocks' netlists, placed, tree and ECO
+layouts are byte-identical to release 1.2.1's, their GDS equal apart from
+dates, their views equal to the committed ones, and sign-off on that build
+ended in SIGNOFF PASS for each, 32 passed, `record` and `rebuilt` included
+(run compare-01).
 
 Release 1.2.1 is the current design: commit bdb224c, which holds its views,
 with run of record signoff-10, `make signoff` of both blocks from a clean
@@ -275,9 +280,9 @@ Open for the grade:
   the 5% of the period that should be met before detailed routing; the
   route was kept because this flow's global routes read setup
   pessimistically, and the extraction read -0.36 ns, closed by the ECO.
-- **Release run**: the clean-checkout `make signoff` of the three blocks,
-  `--release` on each, and the `cmp` of the released blocks against
-  release 1.2.1's build have not been made.
+- **Release run**: the clean-checkout `make signoff` of the three blocks
+  and `--release` on each have not been made (the released blocks' `cmp`
+  and sign-off on a rebuild are in compare-01).
 - `power_mw` is 119.9 mW against its goal of 122, 1.7% in hand.
 
 ## Releases
@@ -345,8 +350,8 @@ placement with its constraint checks, the floorplan and scan-chain check,
 `signoff run --early` on the placed database, the four-state simulation and
 the scan shift through the placed chains. Each block's log is
 `build/test_<block>.log`. CI runs the same command, in about 22 minutes on
-this machine for the three blocks (1,289 s for 39882df, with a routing run
-beside it; 676 s for bdb224c's two blocks).
+this machine for the three blocks (1,289 s for 39882df and 1,478 s for
+f35f28e, each with other runs beside it; 676 s for bdb224c's two blocks).
 
 `make signoff` builds everything from a clean checkout to the filled GDS,
 the hand-off views and the pictures, and runs the whole sign-off, the
