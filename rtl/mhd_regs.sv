@@ -50,6 +50,7 @@ module mhd_regs #(
   logic        config_acknowledge;
   logic        config_request_seen;
   logic        config_acknowledge_seen;
+  logic        config_flushed;
   logic [39:0] config_hold;
 
   logic [3:0]  status_wait;
@@ -57,6 +58,7 @@ module mhd_regs #(
   logic        status_acknowledge;
   logic        status_request_seen;
   logic        status_acknowledge_seen;
+  logic        status_flushed;
   logic [23:0] status_hold;
 
   // Decode the access
@@ -153,14 +155,18 @@ module mhd_regs #(
     .data_out (config_request_seen)
   );
 
+  // Complete the first handshake after reset without the word, because its
+  // request can have been raised, and its word loaded, before or during the reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_acknowledge <= 1'b0;
+      config_flushed     <= 1'b0;
       config_valid       <= 1'b0;
     end else begin
       if (config_request_seen && !config_acknowledge) begin
         config_acknowledge <= 1'b1;
-        config_valid       <= 1'b1;
+        config_flushed     <= 1'b1;
+        config_valid       <= config_flushed;
       end else if (!config_request_seen && config_acknowledge) begin
         config_acknowledge <= 1'b0;
       end
@@ -168,7 +174,7 @@ module mhd_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (config_request_seen && !config_acknowledge) begin
+    if (config_request_seen && !config_acknowledge && config_flushed) begin
       {config_bin_base, config_bin_spacing, config_penalty, config_llr_scale} <= config_hold;
     end
   end
@@ -213,15 +219,20 @@ module mhd_regs #(
     .data_out (status_request_seen)
   );
 
+  // Drop the first word after reset, as on the core side
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       status_acknowledge <= 1'b0;
+      status_flushed     <= 1'b0;
       status_burst_count <= 16'd0;
       status_trunc_count <= 8'd0;
     end else begin
       if (status_request_seen && !status_acknowledge) begin
         status_acknowledge <= 1'b1;
-        {status_burst_count, status_trunc_count} <= status_hold;
+        status_flushed     <= 1'b1;
+        if (status_flushed) begin
+          {status_burst_count, status_trunc_count} <= status_hold;
+        end
       end else if (!status_request_seen && status_acknowledge) begin
         status_acknowledge <= 1'b0;
       end
