@@ -58,6 +58,10 @@ Clocks
      - asynchronous to ``clk``
      - APB clock, north edge; 25 MHz in scan shift
 
+``pclk`` must run in functional use, not only while the APB is accessed.
+After ``rst_n`` the core starts no burst until its configuration has crossed
+on ``pclk``, and the status counts cross on it too.
+
 The block balances its own trees. The models give the clock pins' insertion
 delay as the range of their sinks' arrivals, and the mean register arrival
 stands in each model's header. Your clock tree should treat each clock pin

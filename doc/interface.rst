@@ -212,12 +212,19 @@ Sample stream
 
 The stream follows AXI4-Stream: a sample transfers in a cycle in which
 ``s_axis_tvalid`` and ``s_axis_tready`` are both 1, and the source must hold
-its data until then. ``s_axis_tready`` is 0 while ``rst_n`` is low and rises
-no earlier than the third rising edge of ``clk`` after ``rst_n`` rises. It is
-also 0 while both sample buffers are taken (one burst in detection and one
-complete burst waiting, or both waiting), and from the cycle after the
-registered stop rises until the stop ends. Bursts are
-delimited as in the specification's Malformed bursts section.
+its data until then. ``s_axis_tready`` is 0 in these cycles:
+
+* while ``rst_n`` is low, and up to the third rising edge of ``clk`` after
+  ``rst_n`` rises, from which it can first be 1;
+* while both sample buffers are taken (one burst in detection and one
+  complete burst waiting, or both waiting). A burst takes its sample buffer
+  when its last sample leaves the two-entry input buffer;
+* in every cycle that follows a cycle in which the registered stop is 1;
+* once two samples wait in the input buffer, while ``bist_en`` selects the
+  sample buffer that the next sample goes to, and for up to three cycles
+  after that bit clears.
+
+Bursts are delimited as in the specification's Malformed bursts section.
 
 Registers
 ---------
@@ -298,13 +305,18 @@ macro's BIST port would, one cycle earlier. Writes go to every selected
 memory. An idle detector makes no functional access to any memory, so a word
 written through BIST keeps its value until the next burst. A read returns the word of the lowest-numbered selected memory on
 ``bist_dout`` five cycles after the read cycle, and ``bist_dout`` holds it
-until the next read's data. A sample buffer's word holds a sample as the
-stream carries it, I in bits 5..0 and Q in bits 13..8, and reads with zeros
-in bits 63..16. ``bist_men`` must be 0 in the cycle before
+until the next read's data or until ``rst_n``, which clears it. A sample
+buffer's word holds a sample as the stream carries it, I in bits 5..0 and Q
+in bits 13..8, and reads with zeros in bits 7..6, 15..14 and 63..16. ``bist_men`` must be 0 in the cycle before
 ``bist_en`` changes, in the cycle in which it changes and in the cycle
 after. Both travel through the same two registers, so a BIST access in the
 cycle before the change would reach the macro in the cycle before its
 ``A_BIST_EN`` changes.
+
+The port is reset with the core. It takes ``bist_en`` and ``bist_men`` from
+the third rising edge of ``clk`` after ``rst_n`` rises. A ``bist_en`` that is
+held set through the reset counts as changing at that edge, and the
+``bist_men`` rule above applies to it.
 
 Requests that meet
 ------------------

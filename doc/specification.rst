@@ -174,16 +174,18 @@ crossing moves the carrier hypothesis by a half turn, which inverts the data.
 Before symbol 0, ``pol[s]`` is 0 for states 0 to 3 and 1 for states 4 to 7,
 so that every state starts as the hypothesis nearest to phase 0 (state 7 is
 -22.5 degrees with inverted data, not 157.5 degrees). Every bin then takes
-bit 0 to be a positive projection on a carrier that lies within -90 to +67.5
-degrees at symbol 0. With all polarities starting at 0 instead, a path that
-sits in state 7 from symbol 0 pays no penalty, and two bins could settle on
-opposite polarities. The model's test of 60 noisy bursts with a carrier
-midway between two bins, starting between -67.5 and +45 degrees (one state
-spacing inside the polarity reference), passes with
-this start (every burst over 90% right) and fails with an all-zero start,
-where many bursts come out inverted or near zero. A carrier near +-90 degrees at symbol 0 remains ambiguous,
-as it is for any BPSK receiver without a reference symbol. The backward pass
-carries no polarity.
+bit 0 to be a positive projection on a carrier that lies within -67.5 to +45
+degrees at symbol 0. Nearer to -90 or +67.5 degrees, a carrier that lies
+between two bins or beyond the outer bins can come out with either polarity.
+With all polarities starting at 0 instead, a path that sits in state 7 from
+symbol 0 pays no penalty, and two bins could settle on opposite polarities.
+The model's test of 60 noisy bursts (amplitude 20, standard deviation 4 per
+component) with a carrier midway between two bins, starting between -67.5
+and +45 degrees, passes with this start (every burst over 90% right) and
+fails with an all-zero start, where many bursts come out inverted or near
+zero. A carrier near +-90 degrees at symbol 0 remains ambiguous, as it is for
+any BPSK receiver without a reference symbol. The backward pass carries no
+polarity.
 
 Forward-metric store
 ~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +198,8 @@ polarity. Word ``k`` of the bin's 256x64 store holds eight 8-bit fields; field
 ``j`` (bits ``8j+7 .. 8j``) holds state ``ORDER[j]`` with
 ``ORDER = [0, 7, 1, 6, 2, 5, 3, 4]``, its distance in bits 6..0 and its
 polarity in bit 7. The order keeps ring neighbours next to each other along
-the macro. You can read the words through BIST after a burst.
+the macro. A burst of N symbols writes words 0 to N-1 and leaves the others
+as they were. You can read the words through BIST after a burst.
 
 End-of-burst metric
 ~~~~~~~~~~~~~~~~~~~
@@ -260,6 +263,7 @@ Burst schedule
 A burst is the samples from the first one after the previous burst's end up
 to the sample with ``s_axis_tlast``, or to the 256th sample (see `Malformed
 bursts`_). It is written to the free sample buffer at addresses 0 to N-1.
+Bursts fill the two sample buffers in turn, buffer 0 first after ``rst_n``.
 Once it is complete, and as soon as the detector is free, the sequencer reads
 it forward (addresses 0 to N-1) and then backward (N-1 to 0). It broadcasts one
 sample a cycle, with its symbol index, pass, first and last strobes and
@@ -274,9 +278,8 @@ complete in the other buffer, and no earlier than 32 cycles after the
 backward pass started. That minimum matters only for bursts shorter than 32
 symbols, and protects the end-of-burst metric (see `Review cases`_). A burst
 of N symbols therefore occupies ``N + max(N, 32)`` broadcast cycles, and a
-stream of 256-symbol bursts takes 512 cycles a burst plus the sequencer's own
-overhead of at most a few cycles. The specification's limit is 540 cycles a
-256-symbol burst. The bench measures it in its workload run.
+stream of 256-symbol bursts takes 512 cycles a burst. The specification's
+limit is 540 cycles a 256-symbol burst. The bench measures it in its workload run.
 
 Each bin's forward-metric store is single-ported. The forward pass writes
 word ``k`` a fixed ``W`` cycles after the forward ACS step of symbol ``k``,
@@ -340,11 +343,17 @@ and its acknowledge is low, and then raises the acknowledge. The held word is
 therefore stable whenever the other side can copy it, in every reset
 sequence.
 
+After its own reset, each receiving side completes its first handshake
+without copying the word. That request can have been raised, and its word
+loaded, before or during the reset, when later writes or counts could not
+reach it. The first word that a receiving side uses is therefore loaded after
+it left reset.
+
 The core receives a new configuration into a staging register, which the
 sequencer copies at the start of each forward pass. After ``rst_n`` is
-released, the core starts no burst until it has received one configuration,
-so every burst uses the register file's values, never reset values of the
-core.
+released, the core starts no burst until it has received a configuration in
+this way, so every burst uses the register file's current values, never reset
+values of the core or settings from before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +366,21 @@ core.
        and ``llr_valid`` are 0 during the reset. The register file keeps its
        values and goes on answering APB. After release the core takes the
        register file's current configuration through the crossing and then
-       accepts new bursts. The burst number and ``BURST_COUNT`` restart at 0.
+       accepts new bursts. The first sample accepted after release starts a
+       new burst, also where the tail of a truncated burst was being
+       discarded. The burst number and ``BURST_COUNT`` restart at 0. While
+       ``rst_n`` is low the status registers keep the last counts that
+       crossed, and they show the restarted counts within 22 ``pclk`` cycles
+       after ``rst_n`` rises.
    * - ``presetn`` alone
      - The register file returns to its reset values and ``apb_ready`` is 0
        during the reset. The core keeps detecting with its staging register,
        and takes the reset values through the crossing after release. A burst
-       that starts in that window uses either the old or the new values.
-       The status copy in the register file returns to 0 and is refilled by
-       the crossing.
+       whose first sample is accepted 23 ``pclk`` cycles or more after
+       ``presetn`` rises uses the reset values, and an earlier one the old or
+       the new values, never a mixture. The status copy in the register file
+       reads 0 until the crossing refills it, within 23 ``pclk`` cycles after
+       ``presetn`` rises.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 possible acceptance after a reset release is given in the interface
@@ -392,16 +408,18 @@ the cycle after.
 The sequencer starts no burst while any ``bist_en`` bit is set. Bursts
 already in flight when ``bist_en`` rises give undefined LLRs, and the BIST
 controller is expected to run with the detector idle. A burst that arrives
-during BIST is buffered and detected once ``bist_en`` returns to 0.
+during BIST waits, in a free sample buffer or at the port, and is detected
+once ``bist_en`` returns to 0.
 
 Malformed bursts
 ----------------
 
 A burst ends at ``s_axis_tlast`` or at its 256th sample, whichever comes
 first. When the 256th sample arrives without ``s_axis_tlast``, the burst is
-closed and detected as 256 symbols, ``TRUNC_COUNT`` increments, and the
-following samples are accepted and discarded up to and including the next
-sample with ``s_axis_tlast``. The unused bits of ``s_axis_tdata`` (7..6 and
+closed and detected as 256 symbols. ``TRUNC_COUNT`` increments when the 256th
+sample leaves the input buffer, which a stop delays. The following samples
+are accepted and discarded, without being written to a sample buffer, up to
+and including the next sample with ``s_axis_tlast``. The unused bits of ``s_axis_tdata`` (7..6 and
 15..14) are ignored.
 
 Micro-architecture
