@@ -220,6 +220,61 @@ def case_reset(rng, num_bins):
     return case
 
 
+def differs(samples, config, other, num_bins):
+    one = model.detect_burst(samples, config, num_bins)
+    two = model.detect_burst(samples, other, num_bins)
+    return one.llrs != two.llrs or one.winner != two.winner
+
+
+def distinct_burst(rng, length, config, other, num_bins):
+    # Draw until the burst's records under the other settings differ from its own
+    for _ in range(200):
+        samples = carrier_samples(rng, length, random_carrier(rng, config, num_bins), rng.uniform(0, 2 * math.pi),
+                                  amplitude=rng.uniform(14, 28), noise=rng.uniform(0, 4))
+        if differs(samples, config, other, num_bins):
+            return samples
+    raise RuntimeError(f"no {length}-symbol burst tells {config} from {other}")
+
+
+def case_boot(rng, num_bins):
+    reset = model.reset_config(num_bins)
+    written = model.Config(0x0F11, 0x0323, 11, 9)
+    case = Case("boot", "23 bursts of 4 symbols with the settings written while rst_n is held at boot")
+    for _ in range(23):
+        case.add(written, transfers_of(rng, distinct_burst(rng, 4, written, reset, num_bins)))
+    return case
+
+
+def new_settings(rng, previous):
+    # Change all four settings, keeping LLR_SCALE above 0, which would zero every LLR
+    while True:
+        config = model.Config(rng.getrandbits(16), rng.randint(0x40, 0x800), rng.randint(0, 15), rng.randint(1, 15))
+        if all(new != old for new, old in zip(config, previous)):
+            return config
+
+
+def case_settings(rng, num_bins):
+    case = Case("settings", "16 bursts of 1 to 8 symbols, all four settings changed before each")
+    lengths = [1, 8] + [rng.randint(1, 8) for _ in range(14)]
+    rng.shuffle(lengths)
+    config = model.reset_config(num_bins)
+    for length in lengths:
+        previous = config
+        config = new_settings(rng, previous)
+        case.add(config, transfers_of(rng, distinct_burst(rng, length, config, previous, num_bins)))
+    return case
+
+
+def case_status(rng, num_bins):
+    reset = model.reset_config(num_bins)
+    case = Case("status", "3 bursts, 2 of them closed at 256 samples without TLAST")
+    carrier = lambda: random_carrier(rng, reset, num_bins)
+    case.add(reset, transfers_of(rng, carrier_samples(rng, 270, carrier(), noise=4)))
+    case.add(reset, transfers_of(rng, carrier_samples(rng, 40, carrier(), noise=4)))
+    case.add(reset, transfers_of(rng, carrier_samples(rng, 258, carrier(), noise=4)))
+    return case
+
+
 CASES = {
     "workload": (case_workload, 101),
     "lengths": (case_lengths, 202),
@@ -231,6 +286,9 @@ CASES = {
     "scale": (case_scale, 808),
     "store": (case_store, 909),
     "reset": (case_reset, 1010),
+    "boot": (case_boot, 1111),
+    "settings": (case_settings, 1212),
+    "status": (case_status, 1313),
 }
 
 

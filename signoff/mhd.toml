@@ -53,7 +53,7 @@ reason = "request and acknowledge levels of the configuration and status handsha
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.config_hold", "u_regs.status_hold"]
-reason = "held words, loaded only while request and synchronized acknowledge are both low and copied on the synchronized request"
+reason = "held words, loaded only while request and synchronized acknowledge are both low, and copied on the synchronized request from the second handshake after the receiving side's reset on"
 
 # Clocks, resets and test controls: driven like the other inputs
 [[timing.port]]
@@ -109,6 +109,15 @@ fails = "bench"
 # Short bursts must not overwrite an end-of-burst metric that the merge still needs
 [[fault]]
 patch = "tests/faults/sequencer_no_gap.patch"
+fails = "bench"
+
+# Each receiving side must drop the first word after its own reset
+[[fault]]
+patch = "tests/faults/config_first_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_first_word.patch"
 fails = "bench"
 
 # Port bits that the register map and the stream format leave unused

@@ -46,6 +46,13 @@ module mhd_tb;
     llr_scale:   4'd4
   };
 
+  localparam settings_t BOOT_SETTINGS = '{
+    bin_base:    16'h0F11,
+    bin_spacing: 16'h0323,
+    penalty:     4'd11,
+    llr_scale:   4'd9
+  };
+
   // Ports
   logic                    clk = 1'b0;
   logic                    rst_n = 1'b1;
@@ -683,6 +690,17 @@ module mhd_tb;
     pclk_wait(21);
   endtask
 
+  // Write all four settings, whatever the register file holds
+  task automatic write_every_setting(input settings_t settings);
+    $display("%0.1f ns: writing base %04h spacing %04h penalty %0d scale %0d",
+             $realtime, settings.bin_base, settings.bin_spacing, settings.penalty, settings.llr_scale);
+    apb_write_ok(ADDR_BIN_BASE, 32'(settings.bin_base));
+    apb_write_ok(ADDR_BIN_SPACING, 32'(settings.bin_spacing));
+    apb_write_ok(ADDR_PENALTY, 32'(settings.penalty));
+    apb_write_ok(ADDR_LLR_SCALE, 32'(settings.llr_scale));
+    active_settings = settings;
+  endtask
+
   task automatic queue_burst(input int burst, input int burst_offset);
     logic [24:0] record;
     for (int i = 0; i < int'(case_config[5 + 5 * burst + 4]); i++) begin
@@ -1065,6 +1083,10 @@ module mhd_tb;
     check_status("after the third core reset");
 
     run_test_mode_core();
+
+    // Run the boot and core-reset settings checks in this run too, since
+    // sign-off allows at most twelve runs
+    run_reset_boot();
   endtask
 
   // In test mode the core reset follows rst_n: a pulse that no clk edge meets,
@@ -1174,6 +1196,10 @@ module mhd_tb;
     check_status("after the APB reset");
 
     run_test_mode_apb();
+
+    // Run the status checks after presetn in this run too, since sign-off
+    // allows at most twelve runs
+    run_reset_status();
   endtask
 
   // In test mode the APB reset follows presetn: the register file works while
@@ -1316,6 +1342,239 @@ module mhd_tb;
     end
     wait_idle("case reset");
     check_all_registers(active_settings, "after traffic");
+  endtask
+
+  // Boot with the settings written while rst_n is held, and present a burst
+  // of case boot a given number of clk cycles after rst_n rises, or waiting
+  // at the release for a delay of 0
+  task automatic boot_with_burst(input int burst, input int delay);
+    longint release_cycle;
+
+    // Hold both resets, then release presetn alone
+    @(posedge clk);
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    samples_paused = 1'b1;
+    clk_wait(8);
+    pclk_wait(4);
+    @(negedge pclk);
+    presetn = 1'b1;
+    bursts_since_reset = 0;
+    truncated_since_reset = 0;
+    active_settings = RESET_SETTINGS;
+
+    // Write all four settings from the fifth pclk cycle after the release
+    pclk_wait(4);
+    write_every_setting(BOOT_SETTINGS);
+    if (burst_settings(burst) != BOOT_SETTINGS) begin
+      fail($sformatf("case boot burst %0d must use the boot settings", burst));
+    end
+
+    // Release rst_n 40 pclk cycles after the last write's apb_ready cycle
+    queue_burst(burst, -burst);
+    pclk_wait(39);
+    if (delay == 0) begin
+      samples_paused = 1'b0;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    first_accept_cycle = -1;
+
+    // Present the first sample for acceptance at rising edge delay
+    if (delay != 0) begin
+      wait (cycle == release_cycle + delay - 1);
+      #1.0;
+      samples_paused = 1'b0;
+    end
+    wait (first_accept_cycle >= 0);
+    bursts_since_reset = 1;
+    wait_idle($sformatf("case boot burst %0d after the boot", burst));
+    $display("reset_boot: burst %0d of %0d symbols, first sample accepted at rising edge %0d after rst_n rose, detected with the written settings",
+             burst, burst_records[burst], first_accept_cycle - release_cycle);
+  endtask
+
+  // Assert rst_n alone with one configuration in force, write all four
+  // settings while it is low and release it with the next burst waiting
+  task automatic core_reset_with_writes(input int burst);
+    int write_delay;
+    int release_delay;
+
+    write_delay = $urandom_range(10, 2);
+    release_delay = $urandom_range(60, 25);
+    $display("reset_boot: rst_n asserted, settings of burst %0d written %0d pclk cycles later, rst_n released %0d pclk cycles after the last write with a %0d-symbol burst waiting",
+             burst, write_delay, release_delay, burst_records[burst]);
+
+    // Assert rst_n early in a cycle
+    @(posedge clk);
+    #1.0;
+    rst_n = 1'b0;
+    bursts_since_reset = 0;
+    truncated_since_reset = 0;
+
+    // Write while the core is held
+    pclk_wait(write_delay - 1);
+    write_every_setting(burst_settings(burst));
+    queue_burst(burst, -burst);
+
+    // Release with the burst waiting
+    pclk_wait(release_delay - 1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    bursts_since_reset = 1;
+    wait_idle($sformatf("case settings burst %0d after the core reset", burst));
+  endtask
+
+  task automatic run_reset_boot();
+    $display("reset_boot: boot with the settings written while rst_n is held, case boot burst 0 waiting at the release");
+    load_case("boot");
+    boot_with_burst(0, 0);
+
+    $display("reset_boot: the same boot with the first sample presented for rising edges 4 to %0d after rst_n rises", case_bursts + 2);
+    for (int burst = 1; burst < case_bursts; burst++) begin
+      boot_with_burst(burst, burst + 3);
+    end
+    check_status("after the boots");
+
+    $display("reset_boot: case settings, burst 0 with its settings in force before any core reset");
+    load_case("settings");
+    write_every_setting(burst_settings(0));
+    pclk_wait(21);
+    queue_burst(0, int'(bursts_since_reset));
+    bursts_since_reset++;
+    wait_idle("case settings burst 0");
+
+    $display("reset_boot: case settings, all four settings changed while rst_n is low before each later burst");
+    for (int burst = 1; burst < case_bursts; burst++) begin
+      core_reset_with_writes(burst);
+    end
+    $display("reset_boot: %0d bursts of case settings detected with the settings written during the core reset", case_bursts - 1);
+    check_status("after case settings");
+
+    check_back_to_back("boot", 10);
+  endtask
+
+  // Replay a case of equal bursts back to back and check the schedule. Each
+  // forward pass follows the previous backward pass without a gap, and no
+  // earlier than 32 cycles after that pass started, so the last records of
+  // two bursts of N symbols lie N + max(N, 32) cycles apart.
+  task automatic check_back_to_back(input string name, input int replays);
+    int first;
+    int length;
+    int interval;
+
+    $display("reset_boot: case %s replayed %0d times back to back, with tvalid always 1 and no stop", name, replays);
+    load_case(name);
+    length = burst_records[0];
+    for (int burst = 1; burst < case_bursts; burst++) begin
+      if (burst_records[burst] != length) fail($sformatf("case %s must hold bursts of one length", name));
+    end
+    interval = length + (length > 32 ? length : 32);
+    gap_rate = 0;
+    first = last_record_cycles.size();
+    repeat (replays) start_case(name);
+    wait_idle($sformatf("case %s back to back", name));
+
+    // Check from the third burst on, when the next burst is always complete in time
+    for (int burst = first + 2; burst < last_record_cycles.size(); burst++) begin
+      if (last_record_cycles[burst] - last_record_cycles[burst - 1] != interval) begin
+        fail($sformatf("burst %0d of the stream ended %0d cycles after the one before, expected %0d with no gap between the passes",
+                       burst - first, last_record_cycles[burst] - last_record_cycles[burst - 1], interval));
+        break;
+      end
+    end
+    $display("reset_boot: %0d bursts back to back, each ended %0d cycles after the one before",
+             last_record_cycles.size() - first, interval);
+  endtask
+
+  // Read a status register back to back from the release of presetn on. It
+  // reads 0 until the crossing refills it, within 23 pclk cycles after
+  // presetn rises, and then the current count, which the core reached more
+  // than 20 pclk cycles before.
+  task automatic presetn_status_reads(input logic [11:0] address, input string name);
+    localparam int READS = 12;
+    longint      count;
+    logic [31:0] rdata;
+    int          since_release;
+    int          setup_cycle;
+    int          access_cycles;
+    bit          refilled;
+
+    $display("reset_status: presetn asserted alone, case status, %s read back to back after the release", name);
+
+    // Assert presetn between two pclk edges with no access in progress
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    #3.7;
+    presetn = 1'b0;
+    active_settings = RESET_SETTINGS;
+
+    // Complete three more bursts, then wait 50 pclk cycles
+    run_case("status");
+    count = address == ADDR_BURST_COUNT ? bursts_since_reset : truncated_since_reset;
+    pclk_wait(50);
+
+    // Set up the first read in the release cycle
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    apb_write  = 1'b0;
+    apb_addr   = address;
+    presetn    = 1'b1;
+    since_release = 0;
+    refilled = 1'b0;
+    for (int read = 0; read < READS; read++) begin
+      setup_cycle = since_release;
+
+      // Access phase
+      @(negedge pclk);
+      since_release++;
+      apb_enable = 1'b1;
+      access_cycles = 1;
+      if (apb_ready !== 1'b0) begin
+        fail($sformatf("%s read %0d: apb_ready is 1 in the first access cycle", name, read));
+      end
+      do begin
+        @(negedge pclk);
+        since_release++;
+        access_cycles++;
+        if (access_cycles > 8) fail($sformatf("%s read %0d gave no apb_ready in 8 access cycles", name, read));
+      end while (apb_ready !== 1'b1);
+      rdata = apb_rdata;
+
+      // Check 0 before the refill, the current count from then on
+      if (apb_slverr !== 1'b0) begin
+        fail($sformatf("%s read %0d gave apb_slverr 1", name, read));
+      end
+      if (rdata === 32'(count)) begin
+        refilled = 1'b1;
+      end else if (rdata !== 32'd0 || refilled || since_release >= 23) begin
+        fail($sformatf("%s read %0d, set up %0d pclk cycles after presetn rose, apb_ready %0d cycles after: expected %s%0d, seen %0d",
+                       name, read, setup_cycle, since_release,
+                       (refilled || since_release >= 23) ? "" : "0 or ", count, rdata));
+      end
+      $display("reset_status: %s read set up %0d pclk cycles after presetn rose returned %0d",
+               name, setup_cycle, rdata);
+
+      // Set up the next read in the cycle after apb_ready
+      @(negedge pclk);
+      since_release++;
+      apb_enable = 1'b0;
+      if (read == READS - 1) begin
+        apb_sel = 1'b0;
+      end
+    end
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic run_reset_status();
+    $display("reset_status: case status, then BURST_COUNT and TRUNC_COUNT");
+    run_case("status");
+    check_status("after case status");
+    presetn_status_reads(ADDR_BURST_COUNT, "BURST_COUNT");
+    presetn_status_reads(ADDR_TRUNC_COUNT, "TRUNC_COUNT");
+    check_status("after both APB resets");
   endtask
 
   // Write and read back every memory
@@ -1466,19 +1725,21 @@ module mhd_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":   run_workload();
-      "lengths":    run_lengths();
-      "penalty":    run_penalty();
-      "wrap":       run_wrap();
-      "short":      run_short();
-      "stop":       run_stop();
-      "reset_core": run_reset_core();
-      "reset_apb":  run_reset_apb();
-      "apb":        run_apb();
-      "bist":       run_bist();
-      "malformed":  run_malformed();
-      "scale":      run_scale();
-      default:      fail($sformatf("unknown run '%s'", test_name));
+      "workload":     run_workload();
+      "lengths":      run_lengths();
+      "penalty":      run_penalty();
+      "wrap":         run_wrap();
+      "short":        run_short();
+      "stop":         run_stop();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "apb":          run_apb();
+      "bist":         run_bist();
+      "malformed":    run_malformed();
+      "scale":        run_scale();
+      "reset_boot":   run_reset_boot();
+      "reset_status": run_reset_status();
+      default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
   endtask
 
