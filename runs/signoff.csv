@@ -28,16 +28,16 @@ mhd4,synth_cells,47261
 mhd4,timed_endpoints,32538
 mhd4,wire_length_um,2.91932e+06
 mhd4_160,bench_burst_cycles,512
-mhd4_160,cell_area_um2,909337
+mhd4_160,cell_area_um2,904063
 mhd4_160,core_area_um2,2.0153e+06
 mhd4_160,die_area_um2,2.06864e+06
-mhd4_160,excepted_endpoints,2022
+mhd4_160,excepted_endpoints,2024
 mhd4_160,exceptions,18
-mhd4_160,hold_slack_ns,0.031257
+mhd4_160,hold_slack_ns,0.042443
 mhd4_160,max_delays_ns,26.25
 mhd4_160,period_ns,6.25
-mhd4_160,power_mw,119.861
-mhd4_160,setup_slack_ns,0.125286
-mhd4_160,synth_cells,47261
-mhd4_160,timed_endpoints,32539
-mhd4_160,wire_length_um,2.97662e+06
+mhd4_160,power_mw,117.062
+mhd4_160,setup_slack_ns,0.142698
+mhd4_160,synth_cells,47244
+mhd4_160,timed_endpoints,32550
+mhd4_160,wire_length_um,2.95755e+06
