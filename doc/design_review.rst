@@ -8,8 +8,10 @@ first review, S1 and S2 from a second one, C1 to C8 from a reading of
 the clock-tree plan of release 1.1 (specification, Clock tree), M1 to M6
 from a reading of the four-bin derivative's plan and its locked limits, and
 D1 to D7 from a second reading of that plan as the specification states it
-(specification, Four-bin derivative). The speed grade's findings S1 to S5
-have a table of their own, below. Every bench run named below passes
+(specification, Four-bin derivative). K1 is a fault of the crossings that
+reset cases showed after all three blocks were laid out; its fix is in
+release 1.3. The speed grade's findings S1 to S5 have a table of their own,
+below. Every bench run named below passes
 on the design as it stands, in the CI run of each landing; the clock-tree
 and routing runs are named where they have been made.
 
@@ -155,6 +157,25 @@ and routing runs are named where they have been made.
        APB reset follows ``presetn``: registers read and written with
        ``presetn`` high, and a ``presetn`` pulse between two ``pclk`` edges
        that returns them to their reset values.
+   * - K1
+     - A request raised before or during a reset of the receiving side stays
+       up with the word loaded then, and the receiver copies that word first.
+       At boot, settings written while ``rst_n`` is held are not used by
+       bursts accepted 3 to 15 ``clk`` cycles after its release, which get
+       the APB reset values; after ``rst_n`` alone, the settings from before
+       the reset; after ``presetn`` alone, ``BURST_COUNT`` reads a count
+       about 100 ``pclk`` cycles old.
+     - serious
+     - Each receiving side completes its first handshake after its own reset
+       without copying the word (specification, Clocks, resets and
+       crossings). All three blocks are laid out again with it.
+     - bench runs ``reset_core`` (the boot, the first sample at edges 4 to
+       25 after ``rst_n``, 15 core resets with settings written during
+       them) and ``reset_apb`` (status read back to back after ``presetn``),
+       both seen to fail on the RTL before the fix at three and four bins;
+       the sign-off faults ``config_first_word`` and ``status_first_word``,
+       each of which removes the rule on one side and fails the bench;
+       sign-off of the new layouts (run signoff-11).
    * - C1
      - The tree builder moves the clock gates: bin 2's gate ends on store 2's
        north edge, 340 um from its enable logic, whose nand2_1 then drives
@@ -405,7 +426,8 @@ Mutant survivors
 ----------------
 
 The bench's answer to each mutant that survived release 1.2's draws (run
-signoff-09) is not a review finding, but it is listed here with the runs
+signoff-09), or the draws after the crossing repair (run signoff-11), is not
+a review finding, but it is listed here with the runs
 that cover it. The specification's Mutant survivors table gives each
 mutant, its failing line or the argument from the RTL.
 
@@ -432,7 +454,15 @@ mutant, its failing line or the argument from the RTL.
      - test
      - bench run ``malformed`` (``TRUNC_COUNT`` read up to 40); caught in
        signoff-10.
-   * - ``mhd4`` 9, 27, 106
+   * - ``mhd`` 6
+     - argument
+     - specification, Mutant survivors: an equivalent mutant, whose proof ran
+       out of time.
+   * - ``mhd4`` 104
+     - test
+     - bench run ``reset_core`` (ten bursts back to back at 36 cycles each);
+       caught in the function checks of the crossing repair.
+   * - ``mhd4`` 9, 27, 107
      - argument
      - specification, Mutant survivors; all pass the twelve runs when
        applied by hand, with assertions compiled in.

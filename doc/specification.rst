@@ -546,12 +546,22 @@ has twelve runs:
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, a sample in the first cycle after it;
        in test mode, an ``rst_n`` pulse that no ``clk`` edge meets, in
-       mid-output, after which no record appears and the next case passes
+       mid-output, after which no record appears and the next case passes;
+       the boot with all four settings written while ``rst_n`` is held and a
+       burst waiting at its release, repeated with the first sample at each
+       rising edge from 4 to 25 after ``rst_n`` rises; 15 resets of the core
+       with all four settings changed while ``rst_n`` is low and a burst of
+       1 to 8 symbols waiting; ten 4-symbol bursts back to back, each ending
+       36 cycles after the one before
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, an APB read in the first cycle after
        it; in test mode, every register read and written with ``presetn``
        high, traffic, and a ``presetn`` pulse that no ``pclk`` edge meets,
-       after which every register reads its reset value
+       after which every register reads its reset value; ``BURST_COUNT``
+       and ``TRUNC_COUNT`` read back to back from the release of
+       ``presetn`` alone, after bursts completed during the reset: 0 until
+       the copy is refilled within 23 ``pclk`` cycles, then the current
+       count
    * - ``apb``
      - every register, reset values, errors, status counts
    * - ``bist``
@@ -567,8 +577,9 @@ has twelve runs:
 Assertions in the register file check that the crossings' held words never
 move while the other side can copy them, through resets of either domain.
 Sign-off adds coverage, mutants, gate-level simulation, equivalence and the
-physical checks, and two planted faults show that the bench catches a held
-word with a reset and a sequencer without the 32-cycle minimum.
+physical checks, and four planted faults show that the bench catches a held
+word with a reset, a sequencer without the 32-cycle minimum, and a receiving
+side of either crossing that uses the first word after its own reset.
 
 A release is signed off by ``make signoff`` from a clean checkout, followed
 by ``signoff run signoff/mhd.toml --release`` on its build, and only the
@@ -583,8 +594,9 @@ the four-bin block ``mhd4`` (Four-bin derivative). Release 1.2.1 is commit
 bdb224c, with run of record signoff-10; it changes only the bench (Mutant
 survivors) and the Makefile, whose ``make signoff`` compares both blocks'
 figures with their record, and its layout is release 1.2's. Release 1.3
-adds the speed grade ``mhd4_160`` (Speed grade ``mhd4_160``) and leaves
-``mhd`` and ``mhd4`` as released.
+adds the speed grade ``mhd4_160`` (Speed grade ``mhd4_160``) and the
+crossings' first-word rule (`Clocks, resets and crossings`_), with which all
+three blocks are laid out again.
 
 The same bench serves both blocks. The defines ``MHD_NUM_BINS``, ``MHD_TOP``
 and ``MHD_CASES`` select the bin count, the top module and the case folder,
@@ -608,6 +620,11 @@ scratch copy of the RTL with the mutant applied by hand, at both bin counts;
 the failing line is given. Each argued mutant, applied by hand in the same
 way, passes all twelve runs with the register file's assertions compiled
 in, so none of them is caught only by an assertion.
+
+The crossing repair of release 1.3 adds control logic to the register file,
+so each four-bin control draw from there on moved by one (106 is now 107).
+The new draws left two new survivors: ``mhd``'s 6, argued below, and
+``mhd4``'s 104, which the back-to-back replay in ``reset_core`` now kills.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +662,22 @@ in, so none of them is caught only by an assertion.
        open, at least two cycles before the select changes. So at every
        edge where only the mutant opens the gate, the capture register
        already holds the macro's output, and the load changes nothing.
+   * - ``mhd``
+     - 6 (all): bit 0 of ``b`` stuck at 0 in ``b < a`` of the minimum that
+       forms bin 1's ``partial1``
+     - Clearing bit 0 of an odd two's-complement ``b`` gives ``b - 1``, so
+       the comparison changes only where ``b - 1 < a`` and ``b >= a`` both
+       hold, that is where ``a`` equals ``b``. There the minimum returns
+       ``b`` in the mutant and ``a`` in the design, the same value. The
+       mutant is equivalent. Sign-off's proof of it ran out of time on a
+       loaded machine in the function checks, and settled it in run
+       signoff-11.
+   * - ``mhd4``
+     - 104 (control): ``config_flushed`` toggles at every handshake
+     - Killed by ``reset_core``: "burst 11 of the stream ended 72 cycles
+       after the one before, expected 36 with no gap between the passes".
+       ``config_valid`` falls at every second handshake, and the sequencer
+       waits for it before a forward pass.
    * - ``mhd4``
      - 9 (all): the merge writes ``scale_copy[bcast_parity]`` in every
        cycle with ``bcast_backward`` at 0
@@ -681,7 +714,7 @@ in, so none of them is caught only by an assertion.
        registers reset to zero, and the merge takes the burst parity of bin
        0 only.
    * - ``mhd4``
-     - 106 (control): bin 3's ``bist_guard`` stuck at 0 in ``bist_active``
+     - 107 (control): bin 3's ``bist_guard`` stuck at 0 in ``bist_active``
      - The guard is the only term of ``bist_active`` in the second cycle
        after the bin's BIST select falls. The BIST unit's busy covers the
        select and the two cycles after it, so the sequencer starts no burst
@@ -695,12 +728,12 @@ in, so none of them is caught only by an assertion.
        0, and pipeline registers whose valid is 0.
 
 With these, ``mhd`` catches 30 of 30 mutants and 18 of 20 in control logic,
-and ``mhd4`` 28 of 30 and 19 of 20; release 1.2 caught 29, 18, 26 and 19
-(run signoff-10 against signoff-09). The speed grade ``mhd4_160`` is the
-same RTL at four bins under another name, and sign-off draws the same
-mutants for it: it catches 28 of 30 and 19 of 20, and its three survivors
-are ``mhd4``'s 9, 27 and 106, argued above (sign-off's function checks of
-the grade at 6.25 ns). The bench does not reach
+and ``mhd4`` 28 of 30 and 19 of 20 (run signoff-11, whose proof settled
+``mhd``'s 6; release 1.2 caught 29, 18, 26 and 19, run signoff-09). The
+speed grade ``mhd4_160`` is the same RTL at four bins under another name,
+and sign-off draws the same mutants for it: it catches 28 of 30 and 19 of
+20, and its three survivors are ``mhd4``'s 9, 27 and 107, argued above
+(run signoff-11, at 6.25 ns). The bench does not reach
 ``TRUNC_COUNT``'s bits 6 and 7 or its wrap from 255 to 0, nor
 ``BURST_COUNT`` above bit 6: a run counts at most 80 bursts and 40
 truncated ones. With two truncated bursts a replay, the wrap would take 128
@@ -1091,7 +1124,13 @@ wires on neighbouring tracks stand 0.64 um apart, and in run route-04 the
 wires that cross the south store on TopMetal1 left about 100 spacing faults
 that the detailed router was still clearing after 40 iterations.
 
-Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes.
+Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes,
+and again after the ECO's detailed routing in up to three rounds. A pin that
+is still over the limit after those rounds gets a diode placed beside its own
+cell, and its net is routed again, in up to three more rounds
+(``flow/scripts/antenna.tcl``). ``repair_antennas`` had left one such pin in
+``mhd4`` (run signoff-11), because its diode stood where the router kept the
+long Metal2 segment in front of the gate.
 The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before
 detailed routing, since the kit's decap cells break M1.b beside some cells.
 
