@@ -72,26 +72,26 @@ about 0.27 ns at slow and 0.08 ns at fast.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay (ns, views of signoff-07)
+   * - Insertion delay (ns, views of signoff-11)
      - slow
      - fast
    * - ``clk``, earliest to latest sink
-     - 0.754 to 1.636
-     - 0.348 to 0.780
-   * - ``clk``, mean of its 5,428 registers
-     - 1.450
-     - 0.664
+     - 0.720 to 1.586
+     - 0.331 to 0.719
+   * - ``clk``, mean of its 5,429 registers
+     - 1.397
+     - 0.637
    * - ``pclk``, earliest to latest sink
-     - 1.847 to 1.941
-     - 0.783 to 0.825
+     - 1.758 to 1.838
+     - 0.745 to 0.783
    * - ``pclk``, mean of its 133 registers
-     - 1.865
-     - 0.795
+     - 1.768
+     - 0.753
 
 In scan shift the tester drives both clock pins in phase. With the
 ``sg13g2_buf_4`` at each pin, sign-off reads the registers' mean arrival at
-slow as 1.706 ns on ``clk`` and 1.902 ns on ``pclk``, and mode shift meets
-hold with 0.021 ns at worst (run signoff-07). A skew between the two pins at
+slow as 1.631 ns on ``clk`` and 1.809 ns on ``pclk``, and mode shift meets
+hold with 0.031 ns at worst (run signoff-11). A skew between the two pins at
 the chip comes on top of that.
 
 Resets
@@ -152,7 +152,7 @@ must cross the straps and drop TopVia2 onto them. The block's static drop
 was analysed with the supply fed only where horizontal TopMetal2 straps,
 10 um wide, VDD and VSS alternating every 50 um, cross those straps, starting
 25 um (VDD) and 75 um (VSS) above the die's south edge. With that grid the
-block's own drop is 0.09% (1.0 mV) at 79.7 mW (run signoff-07), which leaves
+block's own drop is 0.09% (1.06 mV) at 79.2 mW (run signoff-11), which leaves
 2.9% of the specification's 3% per rail to the chip grid. A sparser grid raises the
 block's share.
 
@@ -172,7 +172,7 @@ windows, placed half a window apart inside the block, and writes
 ``reports/density.rpt``. The figures below are for your planning. No
 project script judges them.
 
-.. list-table:: Layer density of the filled GDS (run signoff-07)
+.. list-table:: Layer density of the filled GDS (run signoff-11)
    :header-rows: 1
 
    * - Layer
@@ -182,7 +182,7 @@ project script judges them.
      - Chip rule
    * - Activ
      - 32.3%
-     - 32.0%
+     - 31.9%
      - 25 to 65%
      - 35 to 55%
    * - GatPoly
@@ -196,28 +196,28 @@ project script judges them.
      - 25 to 75%
      - 35 to 60%
    * - Metal2
-     - 28.6%
-     - 26.5%
+     - 28.8%
+     - 26.6%
      - 25 to 75%
      - 35 to 60%
    * - Metal3
-     - 30.3%
-     - 28.0%
+     - 30.2%
+     - 27.8%
      - 25 to 75%
      - 35 to 60%
    * - Metal4
-     - 41.8%
-     - 39.4%
+     - 42.2%
+     - 39.7%
      - 25 to 75%
      - 35 to 60%
    * - Metal5
-     - 45.2%
-     - 36.5%
+     - 46.2%
+     - 37.1%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 35.1%
-     - 33.5%
+     - 34.5%
+     - 31.6%
      - none
      - 25 to 70%
    * - TopMetal2
@@ -285,8 +285,8 @@ The four-bin block
 ``mhd4`` is the same detector with four bins and six SRAMs, hardened as a
 block of its own of 1759.68 x 1175.58 um. Choose it when the receiver needs
 the wider frequency range of four bins, and ``mhd`` when three bins cover
-it: ``mhd4`` costs 28% more area and 27% more power (101.3 mW against
-79.7 mW at typical on the workload, runs signoff-09 and signoff-07). Both
+it: ``mhd4`` costs 28% more area and 27% more power (100.8 mW against
+79.2 mW at typical on the workload, run signoff-11). Both
 blocks take the same clocks, budgets and chip guarantees, and both sustain
 512 cycles per 256-symbol burst. Each block is signed off on its own
 (README, Releases); a chip instantiates one of them.
@@ -322,37 +322,36 @@ blocks take the same clocks, budgets and chip guarantees, and both sustain
 ``mhd4``'s views are written by the same scripts as ``mhd``'s, each corner's
 Liberty in a session of its own, so the sections above hold for it with the
 names changed (``mhd4_top.v``, ``mhd4_func.sdc``, ``mhd4_shift.sdc``). Of its
-LEF's 358 signal pins, 205 carry ``ANTENNAGATEAREA`` and 150
+LEF's 358 signal pins, 205 carry ``ANTENNAGATEAREA`` and 138
 ``ANTENNADIFFAREA`` equal to their nets' areas in the database, and all 358
 carry ``ANTENNAPARTIALMETALAREA`` on their pin layer (views checks of
-signoff-09). The same 22 inputs are unread.
+signoff-11). The same 22 inputs are unread.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``mhd4`` insertion delay (ns, views of signoff-09)
+   * - ``mhd4`` insertion delay (ns, views of signoff-11)
      - slow
      - fast
    * - ``clk``, earliest to latest sink (SRAM clock pins included)
-     - 0.855 to 1.771
-     - 0.412 to 0.822
+     - 0.879 to 1.871
+     - 0.426 to 0.876
    * - ``clk``, mean of its registers
-     - 1.599
-     - 0.741
+     - 1.658
+     - 0.768
    * - ``pclk``, earliest to latest sink
-     - 2.000 to 2.036
-     - 0.841 to 0.867
+     - 1.991 to 2.065
+     - 0.838 to 0.870
    * - ``pclk``, mean of its registers
-     - 2.016
-     - 0.853
+     - 2.003
+     - 0.849
 
 With the ``sg13g2_buf_4`` at each clock pin, sign-off reads ``mhd4``'s mean
-register arrival at slow as 1.846 ns on ``clk`` and 2.055 ns on ``pclk``,
-and ``clk to llr_valid`` as 2.470 ns at slow and 1.072 ns at fast
-(signoff-09). The ``pclk`` registers arrive 0.21 ns after the ``clk``
-registers, against 0.20 ns in ``mhd``.
+register arrival at slow as 1.909 ns on ``clk`` and 2.043 ns on ``pclk``
+(signoff-11). The ``pclk`` registers arrive 0.13 ns after the ``clk``
+registers, against 0.18 ns in ``mhd``.
 
-.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-09)
+.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-11)
    :header-rows: 1
 
    * - Layer
@@ -362,7 +361,7 @@ registers, against 0.20 ns in ``mhd``.
      - Chip rule
    * - Activ
      - 32.4%
-     - 31.7%
+     - 31.6%
      - 25 to 65%
      - 35 to 55%
    * - GatPoly
@@ -372,12 +371,12 @@ registers, against 0.20 ns in ``mhd``.
      - at least 15%
    * - Metal1
      - 40.6%
-     - 40.3%
+     - 40.2%
      - 25 to 75%
      - 35 to 60%
    * - Metal2
-     - 27.9%
-     - 25.9%
+     - 27.8%
+     - 26.1%
      - 25 to 75%
      - 35 to 60%
    * - Metal3
@@ -386,18 +385,18 @@ registers, against 0.20 ns in ``mhd``.
      - 25 to 75%
      - 35 to 60%
    * - Metal4
-     - 42.6%
-     - 37.7%
+     - 42.5%
+     - 37.1%
      - 25 to 75%
      - 35 to 60%
    * - Metal5
-     - 45.3%
-     - 37.0%
+     - 45.4%
+     - 37.1%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 34.1%
-     - 30.5%
+     - 33.9%
+     - 30.9%
      - none
      - 25 to 70%
    * - TopMetal2
@@ -408,7 +407,7 @@ registers, against 0.20 ns in ``mhd``.
 
 As for ``mhd``, Activ, Metal2 and Metal3 lie under the chip's global 35%
 and TopMetal2 is empty: the chip's fill and grid must bring them up.
-Metal2's lowest window, 25.9%, is 0.9 points over the window rule.
+Metal2's lowest window, 26.1%, is 1.1 points over the window rule.
 
 The speed grade ``mhd4_160``
 ----------------------------
@@ -424,11 +423,9 @@ straps and feed points are ``mhd4``'s too. A chip instantiates one of
 
 Choose ``mhd4_160`` when the return link's symbol rate exceeds 65 Msymbol/s
 and ``clk`` runs above 137.5 MHz, up to 160 MHz; choose ``mhd4`` otherwise,
-since the grade costs power: 119.9 mW at typical on the workload at
-6.25 ns, against ``mhd4``'s 101.3 mW at 7.27 ns, with 54,096 cells placed
-against 53,845 (runs mhd4_160-01 and signoff-10). Its clock spread misses
-its target (0.477 ns against 0.30 ns, after three attempts; README),
-though hold is met at every corner. The chip's side of every budget is unchanged: the port
+since the grade costs power: 117.1 mW at typical on the workload at
+6.25 ns, against ``mhd4``'s 100.8 mW at 7.27 ns, with 53,954 cells placed
+against 53,757 (run signoff-11). The chip's side of every budget is unchanged: the port
 budgets are the same absolute figures from the mean register arrival
 (2.9, 3.6, 8 and 3.3 ns), because the chip's wires behind them do not get
 faster, and ``pclk``, scan shift, resets, BIST and the guarantees above are

@@ -1667,12 +1667,19 @@ the README (run mhd4_160-01).
 Clock spread
 ~~~~~~~~~~~~
 
-The grade keeps ``mhd4``'s clock targets (Clock tree and targets). Its
-longest leaf (180 um) and hold cells (1,135) meet them; its register
-arrival spread at slow does not: 0.477 ns against at most 0.30 ns (clock
-report of mhd4_160-01; sign-off's clock skew reads the same). Hold, which
-the spread target protects, is met at every corner in both modes, and the
-port-register skew is 0.210 ns against sign-off's 0.5 ns.
+The grade keeps ``mhd4``'s clock targets (Clock tree and targets). On the
+layout of the crossing repair (run signoff-11) its register arrival spread
+at slow is 0.274 ns and its hold cells 1,086, within them, and its longest
+leaf is 254 um against at most 250 um: bin 0's gated-clock leaf drives one
+register beside its buffer and a balancing load that the tree builder added
+242 um away. That miss stands in ``signoff/pending``
+(``clock-report-mhd4_160-leaf``).
+
+The earlier layout of mhd4_160-01 met the leaf (180 um) and hold-cell
+(1,135) targets and missed the spread: 0.477 ns against at most 0.30 ns
+(sign-off's clock skew read the same), with hold met at every corner and a
+port-register skew of 0.210 ns against sign-off's 0.5 ns. The rest of this
+section is about that layout.
 
 The late registers lie below tree nets that cross a store. The tree builder
 put the first two levels of bin 2's gated tree north of store 2, across it
@@ -1704,8 +1711,6 @@ chain, slower. On pass 2's extraction the spread was 0.293 ns, within the
 target; but each pass moved whole branches by 0.1 to 0.2 ns, the released
 ECO's hold repair did not catch up within four passes (hold at fast -0.07
 ns after pass 4), and the last re-hang was never balanced (0.566 ns at the
-end). The step was not kept, and the grade keeps mhd4_160-01's layout. The
-target stays open after these three attempts, with 0.477 ns as the figure
-of record, in ``signoff/pending`` as the project's own row
-(``clock-report:mhd4_160:spread``), which no sign-off check reads
-(README).
+end). The step was not kept, and mhd4_160-01's layout stayed the grade's
+until the crossing repair laid it out again. The new layout meets the
+target; its crossing nets have not been read for detours.

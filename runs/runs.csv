@@ -42,3 +42,6 @@ signoff-09,make signoff from a clean checkout of 9999c4d; --release on c94beee: 
 signoff-10,make signoff from a clean checkout of bdb224c (views included) and --release on it: SIGNOFF PASS for mhd and mhd4; layout as signoff-09,0.663 (mhd4),0.00,0.054 (mhd4),14.22 (mhd4),0,0,903190 (mhd4),1332166 (mhd4),53845 (mhd4)
 mhd4_160-01,ECO pass 3 and sign-off (first pass of the speed grade at 6.25 ns; signoff --record on the build of 9cf9a9d),0.125,0.00,0.031,14.37,0,0,909337,1338314,54096
 mhd4_160-02,ECO pass 3 (tree buffers moved beside their loads across a store; not kept),0.119,0.00,0.055,14.43,0,0,not kept,not kept,not kept
+signoff-11 mhd,make record on the layout of the crossing repair (build of 8b9f380): SIGNOFF PASS,0.602,0.00,0.031,14.68,0,0,702046,1037842,41032
+signoff-11 mhd4,make record on the layout of the crossing repair (build of 8b9f380; antenna stage: two diodes): SIGNOFF FAIL,0.882,0.00,0.050,14.08,0,1,902836,1331813,53757
+signoff-11 mhd4_160,make record on the layout of the crossing repair (build of 8b9f380): SIGNOFF PASS,0.143,0.00,0.042,14.02,0,0,904063,1333039,53954

@@ -14,19 +14,19 @@ mhd,synth_cells,35984
 mhd,timed_endpoints,25568
 mhd,wire_length_um,2.17967e+06
 mhd4,bench_burst_cycles,512
-mhd4,cell_area_um2,903190
+mhd4,cell_area_um2,902836
 mhd4,core_area_um2,2.0153e+06
 mhd4,die_area_um2,2.06864e+06
-mhd4,excepted_endpoints,2020
+mhd4,excepted_endpoints,2028
 mhd4,exceptions,18
-mhd4,hold_slack_ns,0.053506
+mhd4,hold_slack_ns,0.049599
 mhd4,max_delays_ns,27.2727
 mhd4,period_ns,7.2727
-mhd4,power_mw,101.273
-mhd4,setup_slack_ns,0.663078
-mhd4,synth_cells,47261
-mhd4,timed_endpoints,32538
-mhd4,wire_length_um,2.91932e+06
+mhd4,power_mw,100.787
+mhd4,setup_slack_ns,0.882234
+mhd4,synth_cells,47244
+mhd4,timed_endpoints,32552
+mhd4,wire_length_um,2.94257e+06
 mhd4_160,bench_burst_cycles,512
 mhd4_160,cell_area_um2,904063
 mhd4_160,core_area_um2,2.0153e+06
