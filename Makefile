@@ -77,7 +77,7 @@ STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tc
 PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/clock_leaves.tcl constraints/mhd_shift.sdc)
 CTS_KEY := $(call content_key,$(PLACE_KEY) $(TREE_BALANCE),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl)
-ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc $(GRADE_ECO_SCRIPT) flow/scripts/antenna.tcl)
+ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc $(GRADE_ECO_SCRIPT) flow/scripts/antenna.tcl flow/scripts/patch.tcl)
 GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
 ifdef GRADE
 VIEWS_CHECKS := tests/$(GRADE)/run.sh
@@ -184,11 +184,13 @@ images: route
 	done
 
 # Setup ECO on the routed database, diodes for what its antenna rounds left,
-# then both modes on its extraction
+# metal patches for the block's listed DRC markers, then both modes on its
+# extraction
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(call stage,eco)
 	$(if $(GRADE),$(GRADE_ECO_SCRIPT) $(BUILD) $(OPENROAD) 2>&1 | tee $(LOGS)/grade_eco.log)
 	$(call run_script,flow/scripts/antenna.tcl) 2>&1 | tee $(LOGS)/antenna.log
+	$(call run_script,flow/scripts/patch.tcl) 2>&1 | tee $(LOGS)/patch.log
 	MHD_MODE=func $(call run_script,flow/scripts/eco.tcl) 2>&1 | tee $(LOGS)/eco_func.log
 	MHD_MODE=shift $(call run_script,flow/scripts/eco.tcl) 2>&1 | tee $(LOGS)/eco_shift.log
 	touch $@
