@@ -1131,8 +1131,20 @@ cell, and its net is routed again, in up to three more rounds
 (``flow/scripts/antenna.tcl``). ``repair_antennas`` had left one such pin in
 ``mhd4`` (run signoff-11), because its diode stood where the router kept the
 long Metal2 segment in front of the gate.
+
 The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before
 detailed routing, since the kit's decap cells break M1.b beside some cells.
+
+The last step of the ECO draws the block's listed metal patches
+(``flow/scripts/patch.tcl``): each adds one rectangle to the wire of the net
+on a named macro pin, after checking that the route still has the point that
+the patch was drawn for, and the stage stops if it has not. ``mhd4`` has one.
+Its router ended the wire into bin 3's metric-store ``A_BIST_BM[2]`` with an
+L-shaped jog whose inner corner stood 0.045 um right of and 0.205 um below
+the pin's right edge, 0.2099 um apart corner to corner, which the kit's
+Metal2 space or notch rule (M2.b, 0.21 um) counts and the router's own rules
+do not. The patch fills the corner between the pin and the jog, over 0.245
+by 0.135 um. ``mhd`` and ``mhd4_160`` have none.
 
 Flow targets and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
