@@ -175,7 +175,7 @@ and routing runs are named where they have been made.
        both seen to fail on the RTL before the fix at three and four bins;
        the sign-off faults ``config_first_word`` and ``status_first_word``,
        each of which removes the rule on one side and fails the bench;
-       sign-off of the new layouts (run signoff-11).
+       sign-off of the new layouts (runs signoff-11 and signoff-12).
    * - C1
      - The tree builder moves the clock gates: bin 2's gate ends on store 2's
        north edge, 340 um from its enable logic, whose nand2_1 then drives

@@ -45,3 +45,6 @@ mhd4_160-02,ECO pass 3 (tree buffers moved beside their loads across a store; no
 signoff-11 mhd,make record on the layout of the crossing repair (build of 8b9f380): SIGNOFF PASS,0.602,0.00,0.031,14.68,0,0,702046,1037842,41032
 signoff-11 mhd4,make record on the layout of the crossing repair (build of 8b9f380; antenna stage: two diodes): SIGNOFF FAIL,0.882,0.00,0.050,14.08,0,1,902836,1331813,53757
 signoff-11 mhd4_160,make record on the layout of the crossing repair (build of 8b9f380): SIGNOFF PASS,0.143,0.00,0.042,14.02,0,0,904063,1333039,53954
+signoff-12 mhd,make signoff-block on signoff-11's layout with the patch stage (no patch) and the views of 8fbdb65: SIGNOFF PASS,0.602,0.00,0.031,14.68,0,0,702046,1037842,41032
+signoff-12 mhd4,make signoff-block on signoff-11's layout with one Metal2 patch (flow/scripts/patch.tcl) and the views of 8fbdb65: SIGNOFF PASS,0.882,0.00,0.050,14.08,0,0,902836,1331813,53757
+signoff-12 mhd4_160,make record on signoff-11's layout with the patch stage (no patch) and the views of 8fbdb65: SIGNOFF PASS,0.143,0.00,0.042,14.02,0,0,904063,1333039,53954

@@ -40,18 +40,24 @@ all three blocks are laid out again for the first of them:
   (6.25 ns) on `mhd4`'s die and pins (section below).
 
 The RTL change was taken into the layouts by a new layout run of each block,
-not by an ECO on release 1.2.1's databases. The figures below are run
-signoff-11: this machine's build of the sources of commit 8b9f380 at eight
-threads a block, then
-`make record DESIGN=<block>` on each, which runs the whole sign-off and
-writes the block's row of `runs/signoff.csv`. The views, pictures and
-records of that build are committed. `mhd4`'s first record failed
-sign-off's antenna check on one net, which the ECO's antenna rounds had
-left; the flow's new antenna stage (`flow/scripts/antenna.tcl`, commit
-383d9b8) placed two diodes beside its gates, and `mhd4`'s figures are from
-the record after it. The views' headers name 383d9b8, the sources' last
-commit; on `mhd` and `mhd4_160` the stage finds nothing to do, and their
-views changed only in that line.
+not by an ECO on release 1.2.1's databases. The layouts are run
+signoff-11's: this machine's build of the sources of commit 8b9f380 at eight
+threads a block. `mhd4`'s first record there failed sign-off's antenna check
+on one net, which the ECO's antenna rounds had left; the flow's antenna
+stage (`flow/scripts/antenna.tcl`, commit 383d9b8) placed two diodes beside
+its gates. Its second record failed the DRC on one Metal2 notch at an SRAM
+pin, which the router had drawn; the flow's patch stage
+(`flow/scripts/patch.tcl`, commit 1817eb5) closes it with one rectangle
+(specification, Routing; run signoff-12). On `mhd` and `mhd4_160` both
+stages find nothing to do. The figures below are from run signoff-12 on
+that build: `make record DESIGN=<block>` (the whole sign-off with
+`--record`), then, with the views of commit 8fbdb65 committed,
+`make signoff-block DESIGN=<block>` (sign-off compared with
+`runs/signoff.csv`, the scan-shift and four-state simulations and the
+clock report) for `mhd` and `mhd4`, and the record with the views in place
+for `mhd4_160`. They equal signoff-11's, apart from `mhd4`'s DRC. The
+views' headers name 1817eb5, the sources' last commit, and the views,
+pictures and records of the build are committed.
 
 | Target | Limit | `mhd` | `mhd4` | `mhd4_160` |
 | --- | --- | --- | --- | --- |
@@ -73,10 +79,10 @@ views changed only in that line.
 | utilization of the core | | 66.3% | 66.1% | 66.1% |
 | bench, line and branch coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100%, 100%, 30/30 and 18/20 | pass, 100%, 100%, 28/30 and 19/20 | pass, 100%, 100%, 28/30 and 19/20 |
 | slew, capacitance, fanout; LVS, antennas, routing | clean | clean | clean | clean |
-| DRC, the kit's deck | clean | clean | **one M2.b marker, missed** | clean |
+| DRC, the kit's deck | clean | clean | clean | clean |
 | layers | Metal1 to TopMetal1 | no shape on TopMetal2 | the same | the same |
 | scan shift through every chain, gate level; four-state check | pass | pass | pass | pass |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS of `make record` (31 passed) | **SIGNOFF FAIL** of `make record` (29 passed; `drc` one marker) | SIGNOFF PASS of `make record` (31 passed) |
+| sign-off verdict (signoff-12) | SIGNOFF PASS | SIGNOFF PASS of `make signoff-block` (32 passed) | SIGNOFF PASS of `make signoff-block` (32 passed) | SIGNOFF PASS of `make record` (31 passed) |
 
 The spread, leaf and hold-cell figures are the clock report on the
 extracted ECO database (`make clock-report`), which judges the project's
@@ -94,22 +100,13 @@ Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its vectors; the RTL with the crossing repair and
 the self-checking bench with its reset cases; constraints for modes func and
 shift; the flow from synthesis through scan, clock tree, routing, the ECO
-and its antenna stage, metal fill and GDS to the hand-off views; the three
-blocks' layouts of signoff-11, `mhd` and `mhd4_160` with every sign-off
-check passed and `mhd4` with all but one DRC marker; the
-scan-shift and four-state simulations of each; and the grade's clock spread.
+with its antenna and patch stages, metal fill and GDS to the hand-off views;
+the three blocks' layouts with every sign-off check passed (run
+signoff-12); the scan-shift and four-state simulations of each; and the
+grade's clock spread.
 
 Open:
 
-- **`mhd4`'s DRC**: one Metal2 spacing marker (M2.b, under 0.21 um) at
-  (678.60, 178.92) um, in the south BIST port's area, on the layout after
-  the antenna stage, in `signoff/pending` (`mhd4:drc:M2.b`). The router
-  reported no violation there, and the marker has not been read yet. So
-  **`mhd4` is not signed off** on this layout: its `make record` ended in
-  SIGNOFF FAIL with 29 checks passed, `drc` failed on that marker, and
-  `antenna` failed only on the stale pending row of its first record
-  ("nothing fails under the pending row: remove the row"). `antenna` run
-  alone after the row was removed: PASS, 1 of 1 items.
 - **`mhd`'s clock spread**, 0.259 ns against release 1.1's target of
   0.25 ns, in `signoff/pending`. Its latest registers are the sample
   buffers' capture registers, which share the SRAM clock gates' branch; the
@@ -137,7 +134,7 @@ Weaknesses that no check fails: three drawn mutants of each four-bin block
 and two of `mhd` survive the bench (`mhd` 94 and 109; `mhd4` and
 `mhd4_160` 9, 27 and 107), each answered by an argument from the RTL
 (specification, Mutant survivors), not by a proof. `mhd`'s mutant 6 is
-equivalent; sign-off settled it in signoff-11, but on a loaded machine its
+equivalent; sign-off settled it in signoff-11 and signoff-12, but on a loaded machine its
 proof can time out and it then counts as a survivor. The bench does not
 reach `TRUNC_COUNT`'s bits 6 and 7 or its wrap, nor `BURST_COUNT` above
 bit 6. `mhd`'s worst hold slack is 0.031 ns and `mhd4_160`'s 0.042 ns.
@@ -146,6 +143,13 @@ on the global routes and the extraction. Each new commit of a source
 (`rtl`, `constraints`, `flow`, `Makefile`) changes the views' header line,
 which names it, so `rebuilt` fails on a build from any other commit than
 the one that the committed views name.
+
+The patch stage's one patch holds for `mhd4`'s present route only: a new
+layout run of `mhd4` stops the stage at its anchor check, and the patch
+must then be drawn again, or dropped, from sign-off's DRC report. The
+router's rules do not see the kind of notch that it closes, and the flow
+runs no DRC of its own, so a new layout of any block can show such a marker
+first in sign-off.
 
 The flow's earlier ECO patch `runs/mhd4_160-03.patch` (re-hanging late
 subtrees across the stores) is not part of the build or CI; it applies to
