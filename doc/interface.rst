@@ -291,7 +291,8 @@ An access to any other address, or a write to a read-only register, completes
 with ``apb_slverr`` 1, changes nothing and reads 0.
 
 The status registers copy the core's counts through the crossing and lag them
-by at most 20 ``pclk`` cycles. A configuration write applies to every burst
+by at most 20 ``pclk`` cycles, outside the reset windows in the
+specification's Clocks, resets and crossings section. A configuration write applies to every burst
 whose first sample is accepted 20 ``pclk`` cycles or more after the write's
 ``apb_ready`` cycle. A burst that arrives earlier uses the old or the new
 values, never a mixture.

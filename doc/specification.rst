@@ -395,7 +395,8 @@ metric store of bin b). The address, data, bit mask and enables are
 registered at the port and again at each memory, and read data returns
 through the memory's functional capture register, a multiplexer and the
 ``bist_dout`` register. A read presented in cycle ``c`` gives its data on
-``bist_dout`` from cycle ``c + 5``, which holds it until the next read's data.
+``bist_dout`` from cycle ``c + 5``, which holds it until the next read's data
+or until ``rst_n``, which clears it.
 A 16-bit memory returns its word in bits 15..0 and zeros above.
 
 The macros forbid any access in the cycle before and the cycle after their
