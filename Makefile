@@ -77,7 +77,7 @@ STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tc
 PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/clock_leaves.tcl constraints/mhd_shift.sdc)
 CTS_KEY := $(call content_key,$(PLACE_KEY) $(TREE_BALANCE),$(SESSION) flow/scripts/cts.tcl)
 ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl)
-ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl constraints/mhd_shift.sdc $(GRADE_ECO_SCRIPT) flow/scripts/antenna.tcl flow/scripts/patch.tcl)
+ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl flow/scripts/clock_eco.tcl constraints/mhd_shift.sdc $(GRADE_ECO_SCRIPT) flow/scripts/antenna.tcl flow/scripts/patch.tcl)
 GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
 ifdef GRADE
 VIEWS_CHECKS := tests/$(GRADE)/run.sh

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_eco.tcl]
 
 # Report one mode of the finished ECO in a session of its own
 if {[info exists ::env(MHD_MODE)]} {
@@ -82,9 +83,18 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-# Find new and resized cells
+# Find new, resized and moved cells
+set moved_cells {}
 proc changed_cells {report} {
   set changed [dict create]
+  foreach name $::moved_cells {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      dict set changed $name 1
+      if {$report} {
+        puts "eco: moved $name"
+      }
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $::cells_before $name]} {
@@ -132,6 +142,13 @@ foreach net [$block getNets] {
 # read, and a master swap before -start_incremental crashes in them.
 remove_fillers
 global_route -start_incremental
+
+# Mend the clock tree on the extraction (flow/scripts/clock_eco.tcl), before
+# any repair times it
+puts "clock eco: [mhd_trim_delay_chains clk] delay buffers taken out of their chains"
+puts "clock eco: [mhd_merge_isolated_registers clk clkisolate] isolation buffers taken out"
+set moved_cells [mhd_place_balancing_loads 20]
+puts "clock eco: [llength $moved_cells] balancing loads moved beside their drivers"
 
 # Repair slew and capacitance on the extracted parasitics
 # Nets that the global routes underestimated (long BIST broadcasts around the
