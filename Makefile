@@ -183,9 +183,9 @@ images: route
 		done; \
 	done
 
-# Setup ECO on the routed database, diodes for what its antenna rounds left,
-# metal patches for the block's listed DRC markers, then both modes on its
-# extraction
+# Clock-tree mends and setup ECO on the routed database, diodes for what its
+# antenna rounds left, metal patches for the block's listed DRC markers, then
+# both modes on its extraction
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(call stage,eco)
 	$(if $(GRADE),$(GRADE_ECO_SCRIPT) $(BUILD) $(OPENROAD) 2>&1 | tee $(LOGS)/grade_eco.log)
