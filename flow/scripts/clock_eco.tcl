@@ -192,12 +192,16 @@ proc mhd_merge_isolated_registers {clock prefix} {
   return [llength $plans]
 }
 
-# Move far balancing loads beside their drivers
+# Move far balancing loads on leaves beside their drivers
 # A balancing load adds its input pin's capacitance to a leaf; placed away
 # from the leaf it also adds a wire, which lengthened a leaf to 254 um (run
-# signoff-11, mhd4_160). Each one further than the limit (um, cell origins,
-# Manhattan) from its driver goes to the driver's origin, for the ECO's
-# legalization. Returns the names of the moved cells.
+# signoff-11, mhd4_160). Each one on a net that drives registers, not only
+# clock gates, and further than the limit (um, cell origins, Manhattan) from
+# its driver goes to the driver's origin, for the ECO's legalization. Loads
+# on nets above the leaves stay: moving one routes its trunk net again, and
+# on mhd a new route of the net into bin 0's and bin 2's gates made both
+# bins 0.023 ns later.
+# Returns the names of the moved cells.
 proc mhd_place_balancing_loads {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -213,6 +217,17 @@ proc mhd_place_balancing_loads {limit} {
       }
     }
     if {$net eq "" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+          && ![string match *lgcp* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
       continue
     }
     set driver [[$net getFirstOutput] getInst]
