@@ -72,26 +72,26 @@ about 0.27 ns at slow and 0.08 ns at fast.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay (ns, views of signoff-11)
+   * - Insertion delay (ns, views of signoff-13)
      - slow
      - fast
    * - ``clk``, earliest to latest sink
-     - 0.720 to 1.586
-     - 0.331 to 0.719
+     - 0.720 to 1.534
+     - 0.331 to 0.712
    * - ``clk``, mean of its 5,429 registers
-     - 1.397
+     - 1.396
      - 0.637
    * - ``pclk``, earliest to latest sink
-     - 1.758 to 1.838
+     - 1.759 to 1.839
      - 0.745 to 0.783
    * - ``pclk``, mean of its 133 registers
-     - 1.768
+     - 1.769
      - 0.753
 
 In scan shift the tester drives both clock pins in phase. With the
 ``sg13g2_buf_4`` at each pin, sign-off reads the registers' mean arrival at
-slow as 1.631 ns on ``clk`` and 1.809 ns on ``pclk``, and mode shift meets
-hold with 0.031 ns at worst (run signoff-11). A skew between the two pins at
+slow as 1.630 ns on ``clk`` and 1.810 ns on ``pclk``, and mode shift meets
+hold with 0.022 ns at worst (run signoff-13). A skew between the two pins at
 the chip comes on top of that.
 
 Resets
@@ -152,7 +152,7 @@ must cross the straps and drop TopVia2 onto them. The block's static drop
 was analysed with the supply fed only where horizontal TopMetal2 straps,
 10 um wide, VDD and VSS alternating every 50 um, cross those straps, starting
 25 um (VDD) and 75 um (VSS) above the die's south edge. With that grid the
-block's own drop is 0.09% (1.06 mV) at 79.2 mW (run signoff-11), which leaves
+block's own drop is 0.09% (1.06 mV) at 79.1 mW (run signoff-13), which leaves
 2.9% of the specification's 3% per rail to the chip grid. A sparser grid raises the
 block's share.
 
@@ -172,7 +172,7 @@ windows, placed half a window apart inside the block, and writes
 ``reports/density.rpt``. The figures below are for your planning. No
 project script judges them.
 
-.. list-table:: Layer density of the filled GDS (run signoff-11)
+.. list-table:: Layer density of the filled GDS (run signoff-13)
    :header-rows: 1
 
    * - Layer
@@ -197,7 +197,7 @@ project script judges them.
      - 35 to 60%
    * - Metal2
      - 28.8%
-     - 26.6%
+     - 26.7%
      - 25 to 75%
      - 35 to 60%
    * - Metal3
@@ -212,11 +212,11 @@ project script judges them.
      - 35 to 60%
    * - Metal5
      - 46.2%
-     - 37.1%
+     - 37.0%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 34.5%
+     - 34.4%
      - 31.6%
      - none
      - 25 to 70%
@@ -285,8 +285,8 @@ The four-bin block
 ``mhd4`` is the same detector with four bins and six SRAMs, hardened as a
 block of its own of 1759.68 x 1175.58 um. Choose it when the receiver needs
 the wider frequency range of four bins, and ``mhd`` when three bins cover
-it: ``mhd4`` costs 28% more area and 27% more power (100.8 mW against
-79.2 mW at typical on the workload, run signoff-11). Both
+it: ``mhd4`` costs 28% more area and 27% more power (100.7 mW against
+79.1 mW at typical on the workload, run signoff-13). Both
 blocks take the same clocks, budgets and chip guarantees, and both sustain
 512 cycles per 256-symbol burst. Each block is signed off on its own
 (README, Releases); a chip instantiates one of them.
@@ -325,20 +325,20 @@ names changed (``mhd4_top.v``, ``mhd4_func.sdc``, ``mhd4_shift.sdc``). Of its
 LEF's 358 signal pins, 205 carry ``ANTENNAGATEAREA`` and 138
 ``ANTENNADIFFAREA`` equal to their nets' areas in the database, and all 358
 carry ``ANTENNAPARTIALMETALAREA`` on their pin layer (views checks of
-signoff-11). The same 22 inputs are unread.
+signoff-13). The same 22 inputs are unread.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``mhd4`` insertion delay (ns, views of signoff-11)
+   * - ``mhd4`` insertion delay (ns, views of signoff-13)
      - slow
      - fast
    * - ``clk``, earliest to latest sink (SRAM clock pins included)
      - 0.879 to 1.871
      - 0.426 to 0.876
    * - ``clk``, mean of its registers
-     - 1.658
-     - 0.768
+     - 1.657
+     - 0.767
    * - ``pclk``, earliest to latest sink
      - 1.991 to 2.065
      - 0.838 to 0.870
@@ -347,11 +347,11 @@ signoff-11). The same 22 inputs are unread.
      - 0.849
 
 With the ``sg13g2_buf_4`` at each clock pin, sign-off reads ``mhd4``'s mean
-register arrival at slow as 1.909 ns on ``clk`` and 2.043 ns on ``pclk``
-(signoff-11). The ``pclk`` registers arrive 0.13 ns after the ``clk``
+register arrival at slow as 1.908 ns on ``clk`` and 2.043 ns on ``pclk``
+(signoff-13). The ``pclk`` registers arrive 0.13 ns after the ``clk``
 registers, against 0.18 ns in ``mhd``.
 
-.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-11)
+.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-13)
    :header-rows: 1
 
    * - Layer
@@ -390,12 +390,12 @@ registers, against 0.18 ns in ``mhd``.
      - 25 to 75%
      - 35 to 60%
    * - Metal5
-     - 45.4%
+     - 45.5%
      - 37.1%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 33.9%
+     - 34.0%
      - 30.9%
      - none
      - 25 to 70%
@@ -423,9 +423,9 @@ straps and feed points are ``mhd4``'s too. A chip instantiates one of
 
 Choose ``mhd4_160`` when the return link's symbol rate exceeds 65 Msymbol/s
 and ``clk`` runs above 137.5 MHz, up to 160 MHz; choose ``mhd4`` otherwise,
-since the grade costs power: 117.1 mW at typical on the workload at
-6.25 ns, against ``mhd4``'s 100.8 mW at 7.27 ns, with 53,954 cells placed
-against 53,757 (run signoff-11). The chip's side of every budget is unchanged: the port
+since the grade costs power: 117.0 mW at typical on the workload at
+6.25 ns, against ``mhd4``'s 100.7 mW at 7.27 ns, with 53,953 cells placed
+against 53,743 (run signoff-13). The chip's side of every budget is unchanged: the port
 budgets are the same absolute figures from the mean register arrival
 (2.9, 3.6, 8 and 3.3 ns), because the chip's wires behind them do not get
 faster, and ``pclk``, scan shift, resets, BIST and the guarantees above are

@@ -1022,6 +1022,36 @@ from the registers' mean arrival. Setup is repaired with a margin of 0.05 ns
 and hold with 0.05 ns, since the routing stage repairs hold again on the
 global routes with 0.1 ns and the ECO on the extraction.
 
+The ECO starts with three mends of the tree on the extraction of the
+routed block, on every block and before its own repairs
+(``flow/scripts/clock_eco.tcl``). The tree builder and the leaf steps work
+on placement parasitics, which read the registers' arrivals about 0.3 ns
+later than the extraction, and not by the same amount on every branch.
+Each mend is judged on the slow corner against the median register:
+
+#. The tree builder balances each gated branch with a chain of
+   ``sg13g2_buf_16`` delay buffers ahead of its gate. A chain whose
+   registers arrive on average at least half a stage after the median loses
+   that many stages, rounded, from its end. The sample buffers' chain of
+   seven, 0.105 ns a stage, left their 32 capture registers 0.150 ns after
+   the median on ``mhd`` and 0.110 ns on ``mhd4`` (signoff-11); it loses one
+   buffer on each, and the sample buffers' SRAM clocks move with them.
+#. The first leaf step counts a balancing load of the tree builder as a
+   tree buffer, so registers whose net holds only such a load get an
+   isolation buffer and a stage more than their neighbours. Each such
+   buffer whose registers arrive on average at least half its own delay
+   after the median is taken out, and the registers hang on its input net
+   again: the sequencer's five on ``mhd`` had arrived 0.175 ns after it.
+#. A balancing load on a leaf that stands more than 20 um from its driver
+   moves beside it. The tree builder put some up to 242 um away, and in
+   signoff-11 the longest leaf of every block was one of them. Loads on the
+   nets above the leaves stay, since moving one routes a trunk net again: on
+   ``mhd`` the new route of the net into bin 0's and bin 2's gates made both
+   bins 0.023 ns later.
+
+The moved cells are legalized with the ECO's new cells and their nets
+routed again.
+
 The tree aims at the figures below, at slow on the extracted block.
 
 .. list-table::
@@ -1403,7 +1433,8 @@ The block's own targets, on top of every target of the requirements, are:
    * - clk register arrival spread at slow
      - at most 0.25 ns
      - at most 0.30 ns
-     - ``mhd`` met 0.25 ns with 0.1 ps in hand (signoff-07). The four-bin
+     - ``mhd`` met 0.25 ns with 0.1 ps in hand (signoff-07), and meets it
+       with 0.232 ns after the ECO's clock mends (signoff-13). The four-bin
        die is 13% larger each way, and its tree about 0.2 ns deeper.
    * - clk insertion delay, mean register
      - at most 2.1 ns
@@ -1681,12 +1712,9 @@ Clock spread
 ~~~~~~~~~~~~
 
 The grade keeps ``mhd4``'s clock targets (Clock tree and targets). On the
-layout of the crossing repair (run signoff-11) its register arrival spread
-at slow is 0.274 ns and its hold cells 1,086, within them, and its longest
-leaf is 254 um against at most 250 um: bin 0's gated-clock leaf drives one
-register beside its buffer and a balancing load that the tree builder added
-242 um away. That miss stands in ``signoff/pending``
-(``clock-report-mhd4_160-leaf``).
+layout of the crossing repair, with the ECO's clock mends (run signoff-13),
+its register arrival spread at slow is 0.286 ns, its longest leaf 179 um
+and its hold cells 1,086, within them.
 
 The earlier layout of mhd4_160-01 met the leaf (180 um) and hold-cell
 (1,135) targets and missed the spread: 0.477 ns against at most 0.30 ns

@@ -48,3 +48,6 @@ signoff-11 mhd4_160,make record on the layout of the crossing repair (build of 8
 signoff-12 mhd,make signoff-block on signoff-11's layout with the patch stage (no patch) and the views of 8fbdb65: SIGNOFF PASS,0.602,0.00,0.031,14.68,0,0,702046,1037842,41032
 signoff-12 mhd4,make signoff-block on signoff-11's layout with one Metal2 patch (flow/scripts/patch.tcl) and the views of 8fbdb65: SIGNOFF PASS,0.882,0.00,0.050,14.08,0,0,902836,1331813,53757
 signoff-12 mhd4_160,make record on signoff-11's layout with the patch stage (no patch) and the views of 8fbdb65: SIGNOFF PASS,0.143,0.00,0.042,14.02,0,0,904063,1333039,53954
+signoff-13 mhd,make record on signoff-11's route with the clock ECO of 4388fca and the views of 94e9004: SIGNOFF PASS,0.605,0.00,0.022,14.68,0,0,701959,1037755,41028
+signoff-13 mhd4,make record on signoff-11's route with the clock ECO of 4388fca and the views of 6ebd22f: SIGNOFF PASS,0.882,0.00,0.058,14.08,0,0,902557,1331533,53743
+signoff-13 mhd4_160,make record on signoff-11's route with the clock ECO of 4388fca and the views of 94e9004: SIGNOFF PASS,0.143,0.00,0.042,14.02,0,0,904018,1332994,53953

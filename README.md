@@ -40,49 +40,49 @@ all three blocks are laid out again for the first of them:
   (6.25 ns) on `mhd4`'s die and pins (section below).
 
 The RTL change was taken into the layouts by a new layout run of each block,
-not by an ECO on release 1.2.1's databases. The layouts are run
-signoff-11's: this machine's build of the sources of commit 8b9f380 at eight
-threads a block. `mhd4`'s first record there failed sign-off's antenna check
-on one net, which the ECO's antenna rounds had left; the flow's antenna
-stage (`flow/scripts/antenna.tcl`, commit 383d9b8) placed two diodes beside
-its gates. Its second record failed the DRC on one Metal2 notch at an SRAM
-pin, which the router had drawn; the flow's patch stage
-(`flow/scripts/patch.tcl`, commit 1817eb5) closes it with one rectangle
-(specification, Routing; run signoff-12). On `mhd` and `mhd4_160` both
-stages find nothing to do. The figures below are from run signoff-12 on
-that build: `make record DESIGN=<block>` (the whole sign-off with
-`--record`), then, with the views of commit 8fbdb65 committed,
-`make signoff-block DESIGN=<block>` (sign-off compared with
-`runs/signoff.csv`, the scan-shift and four-state simulations and the
-clock report) for `mhd` and `mhd4`, and the record with the views in place
-for `mhd4_160`. They equal signoff-11's, apart from `mhd4`'s DRC. The
-views' headers name 1817eb5, the sources' last commit, and the views,
-pictures and records of the build are committed.
+not by an ECO on release 1.2.1's databases. Up to the routed database the
+layouts are this machine's build of the sources of commit 8b9f380 at eight
+threads a block (run signoff-11). The ECO on each routed database starts
+with three clock-tree mends on the extraction (`flow/scripts/clock_eco.tcl`,
+commit 4388fca; specification, Clock tree): it takes out the tree
+builder's delay stages and the isolation buffers whose registers arrive
+late, and moves far balancing loads beside their leaf drivers. It ends with
+the antenna stage (`flow/scripts/antenna.tcl`), which places two diodes on
+one `mhd4` net that the ECO's antenna rounds leave, and the patch stage
+(`flow/scripts/patch.tcl`), which closes one Metal2 notch that the router
+drew at an SRAM pin of `mhd4` (specification, Routing). On `mhd` and
+`mhd4_160` those two stages find nothing to do. The figures below are from
+run signoff-13 on that build: with each block's views committed,
+`make record DESIGN=<block>` (the whole sign-off with `--record`), then
+`make scan-sim`, `make xcheck` and `make clock-report`. The views' headers
+name 4388fca, the sources' last commit, and the views, records and run
+record are committed. The pictures are signoff-11's: the ECO does not
+change the stages that they show.
 
 | Target | Limit | `mhd` | `mhd4` | `mhd4_160` |
 | --- | --- | --- | --- | --- |
 | period | | 7.2727 ns | 7.2727 ns | 6.25 ns |
-| setup at slow (typical, fast), 5% OCV, 220 ps uncertainty | slack >= 0 | +0.602 (+2.35, +2.88) ns | +0.882 (+2.37, +2.88) ns | +0.143 (+1.50, +1.83) ns |
-| hold at slow, typical, fast, both modes, 50 ps uncertainty | slack >= 0 | +0.035, +0.041, +0.031 ns | +0.166, +0.109, +0.050 ns | +0.199, +0.135, +0.042 ns |
+| setup at slow (typical, fast), 5% OCV, 220 ps uncertainty | slack >= 0 | +0.605 (+2.35, +2.88) ns | +0.882 (+2.37, +2.88) ns | +0.143 (+1.50, +1.83) ns |
+| hold at slow, typical, fast, both modes, 50 ps uncertainty | slack >= 0 | +0.044, +0.042, +0.022 ns | +0.169, +0.109, +0.058 ns | +0.202, +0.135, +0.042 ns |
 | scan shift setup at slow | slack >= 0 | +14.68 ns | +14.08 ns | +14.02 ns |
 | cycles per 256-symbol burst | 540 (512 for `mhd4_160`) | 512 | 512 | 512 |
-| `power_mw`, typical, workload | 82, 105, 122 mW | 79.2 mW | 100.8 mW | 117.1 mW |
-| `clock_power_mw` | 20, 25, 29 mW | 18.5 mW | 21.2 mW | 24.7 mW |
+| `power_mw`, typical, workload | 82, 105, 122 mW | 79.1 mW | 100.7 mW | 117.0 mW |
+| `clock_power_mw` | 20, 25, 29 mW | 18.4 mW | 21.1 mW | 24.7 mW |
 | static drop per rail | within 3% | 0.09% (1.06 mV) | 0.07% (0.83 mV) | 0.11% (1.33 mV) |
-| clk register arrival spread at slow (clock report) | 0.25, 0.30, 0.30 ns | **0.259 ns, missed** | 0.282 ns | 0.274 ns |
-| longest routed clk leaf net (clock report) | at most 250 um | 215 um | 231 um | **254 um, missed** |
+| clk register arrival spread at slow (clock report) | 0.25, 0.30, 0.30 ns | 0.232 ns | 0.283 ns | 0.286 ns |
+| longest routed clk leaf net (clock report) | at most 250 um | 220 um | 201 um | 179 um |
 | hold delay cells (clock report) | 1,200, 1,600, 1,600 | 1,036 | 1,100 | 1,086 |
-| port-register clock skew at slow | at most 0.5 ns | 0.091 ns | 0.179 ns | 0.174 ns |
+| port-register clock skew at slow | at most 0.5 ns | 0.092 ns | 0.181 ns | 0.149 ns |
 | clock slew at typical | 150 ps | 106 ps | 107 ps | 108 ps |
-| cells as placed | planned 32,500, ceiling 65,000 | 41,032 (35,984 synthesized) | 53,757 (47,244 synthesized) | 53,954 (47,244 synthesized) |
+| cells as placed | planned 32,500, ceiling 65,000 | 41,028 (35,984 synthesized) | 53,743 (47,244 synthesized) | 53,953 (47,244 synthesized) |
 | die, frozen 3:2 outline | | 1556.16 x 1035.72 um | 1759.68 x 1175.58 um | `mhd4`'s, and its 360 pins |
 | utilization of the core | | 66.3% | 66.1% | 66.1% |
-| bench, line and branch coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100%, 100%, 30/30 and 18/20 | pass, 100%, 100%, 28/30 and 19/20 | pass, 100%, 100%, 28/30 and 19/20 |
+| bench, line and branch coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100%, 100%, 29/30 and 18/20 | pass, 100%, 100%, 28/30 and 19/20 | pass, 100%, 100%, 28/30 and 19/20 |
 | slew, capacitance, fanout; LVS, antennas, routing | clean | clean | clean | clean |
 | DRC, the kit's deck | clean | clean | clean | clean |
 | layers | Metal1 to TopMetal1 | no shape on TopMetal2 | the same | the same |
 | scan shift through every chain, gate level; four-state check | pass | pass | pass | pass |
-| sign-off verdict (signoff-12) | SIGNOFF PASS | SIGNOFF PASS of `make signoff-block` (32 passed) | SIGNOFF PASS of `make signoff-block` (32 passed) | SIGNOFF PASS of `make record` (31 passed) |
+| sign-off verdict (signoff-13) | SIGNOFF PASS | SIGNOFF PASS of `make record` (31 passed) | SIGNOFF PASS of `make record` (31 passed) | SIGNOFF PASS of `make record` (31 passed) |
 
 The spread, leaf and hold-cell figures are the clock report on the
 extracted ECO database (`make clock-report`), which judges the project's
@@ -100,28 +100,16 @@ Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its vectors; the RTL with the crossing repair and
 the self-checking bench with its reset cases; constraints for modes func and
 shift; the flow from synthesis through scan, clock tree, routing, the ECO
-with its antenna and patch stages, metal fill and GDS to the hand-off views;
-the three blocks' layouts with every sign-off check passed (run
-signoff-12); the scan-shift and four-state simulations of each; and the
-grade's clock spread.
+with its clock-tree mends and its antenna and patch stages, metal fill and
+GDS to the hand-off views; the three blocks' layouts with every sign-off
+check passed and every clock-report target met (run signoff-13); and the
+scan-shift and four-state simulations of each.
 
 Open:
 
-- **`mhd`'s clock spread**, 0.259 ns against release 1.1's target of
-  0.25 ns, in `signoff/pending`. Its latest registers are the sample
-  buffers' capture registers, which share the SRAM clock gates' branch; the
-  tree builder delays that branch by seven buffers to balance the SRAM
-  clock pins (1.79 ns against a mean of 1.63 ns). Release 1.1's layout met
-  the target with 0.1 ps in hand, and no attempt has been made on this one.
-- **`mhd4_160`'s longest clock leaf**, 254 um against 250 um, in
-  `signoff/pending`: a balancing load that the tree builder added on bin
-  0's gated clock stands 242 um from its leaf buffer. No attempt has been
-  made. The grade's spread, missed by the earlier layout (0.477 ns, three
-  attempts, mhd4_160-01 to -03), is met on this one (0.274 ns).
 - **Release run.** A clean-checkout `make signoff` of the three blocks,
   then `signoff run signoff/<block>.toml --release` on each, has not been
-  made for release 1.3. `make signoff` exits 1 while a clock report misses
-  a target.
+  made for release 1.3. `signoff/pending` is empty.
 - `mhd4_160`'s global route read -0.73 ns after the route stage's repairs,
   outside the 5% of the period that should be met before detailed routing;
   the extraction and the grade's ECO closed it.
@@ -134,18 +122,23 @@ Weaknesses that no check fails: three drawn mutants of each four-bin block
 and two of `mhd` survive the bench (`mhd` 94 and 109; `mhd4` and
 `mhd4_160` 9, 27 and 107), each answered by an argument from the RTL
 (specification, Mutant survivors), not by a proof. `mhd`'s mutant 6 is
-equivalent; sign-off settled it in signoff-11 and signoff-12, but on a loaded machine its
-proof can time out and it then counts as a survivor. The bench does not
-reach `TRUNC_COUNT`'s bits 6 and 7 or its wrap, nor `BURST_COUNT` above
-bit 6. `mhd`'s worst hold slack is 0.031 ns and `mhd4_160`'s 0.042 ns.
-`mhd`'s flow balances its tree on placement parasitics; the four-bin blocks'
-on the global routes and the extraction. Each new commit of a source
+equivalent; sign-off settled it in signoff-11 and signoff-12, but on a
+loaded machine its proof can time out and it then counts as a survivor, as
+in signoff-13 (29 of 30). The bench does not reach `TRUNC_COUNT`'s bits 6
+and 7 or its wrap, nor `BURST_COUNT` above bit 6. `mhd`'s worst hold slack
+is 0.022 ns and `mhd4_160`'s 0.042 ns. `mhd`'s flow balances its tree on
+placement parasitics, the four-bin blocks' on the global routes; every
+block's ECO mends the tree on the extraction, and the four-bin blocks' ECO
+also sizes and delays their leaves there. The clock mends' estimates of
+what a change gains are a stage's delay on the old extraction; the clock
+report on the new extraction is what judges them. Each new commit of a source
 (`rtl`, `constraints`, `flow`, `Makefile`) changes the views' header line,
 which names it, so `rebuilt` fails on a build from any other commit than
 the one that the committed views name.
 
-The patch stage's one patch holds for `mhd4`'s present route only: a new
-layout run of `mhd4` stops the stage at its anchor check, and the patch
+The patch stage's one patch holds for `mhd4`'s present route only (its
+anchor held through signoff-13's new ECO): a new layout run of `mhd4`
+that moves that wire stops the stage at its anchor check, and the patch
 must then be drawn again, or dropped, from sign-off's DRC report. The
 router's rules do not see the kind of notch that it closes, and the flow
 runs no DRC of its own, so a new layout of any block can show such a marker
@@ -197,8 +190,8 @@ The grade's figures are in the Status table above. Its earlier layout, of
 commit 9cf9a9d (run mhd4_160-01), missed the spread target after three
 attempts (0.477 ns; mhd4_160-01 to -03), because clock nets that cross a
 store from north to south detoured round its end. The layout of the
-crossing repair meets it with 0.274 ns and misses the longest-leaf target
-by 4 um instead (Status, Open).
+crossing repair, with the ECO's clock mends, meets every clock target
+(0.286 ns, longest leaf 179 um; run signoff-13).
 
 ## Releases
 
@@ -282,10 +275,11 @@ compares each block's main figures with its row of `runs/signoff.csv`
 (within 2%), so a build that moves them fails. It took 84 minutes at
 eight threads a block for two blocks (signoff-10); `mhd4_160`'s ECO passes
 and DRC (33 minutes) make its part the longest. A block whose clock report
-misses a target makes `make signoff` exit 1, as `mhd`'s and `mhd4_160`'s do
-today. The three blocks' layouts of signoff-11, built side by side at eight
-threads each, took 2 h 30 min to the views, and each `make record` 50 to 60
-minutes.
+misses a target makes `make signoff` exit 1. The three blocks' layouts of
+signoff-11, built side by side at eight threads each, took 2 h 30 min to
+the views. In signoff-13 the ECO from the routed database took 36 minutes
+on `mhd` and 89 on `mhd4` (two antenna-stage rounds), two or three blocks
+side by side, and each `make record` 55 to 70 minutes.
 
 ```
 make record DESIGN=mhd4
