@@ -91,7 +91,8 @@ the bins keep their signoff-11 arrivals.
 ``mhd``'s ECO found 42 endpoints under its 0.03 ns hold target after the
 mends, from registers that now arrive earlier, and mended them;
 ``mhd4``'s and ``mhd4_160``'s found none. ``mhd4``'s antenna stage placed
-two diodes on ``bist_port_bm[3]``, as in signoff-11, and its patch stage
+two diodes on ``bist_port_bm[3]``, the net of signoff-11's, beside
+``place17698`` and beside bin 2's ``bist_bm_stage[3]``, and its patch stage
 found its anchor on the new route and drew its rectangle.
 ``mhd4_160``'s first grade ECO pass was clean.
 
