@@ -76,7 +76,7 @@ GLOBAL_KEY := $(call content_key,$(PDN_KEY),$(SESSION) flow/scripts/global_place
 STITCH_KEY := $(call content_key,$(GLOBAL_KEY),$(SESSION) flow/scripts/stitch.tcl)
 PLACE_KEY := $(call content_key,$(STITCH_KEY),$(SESSION) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/clock_leaves.tcl constraints/mhd_shift.sdc)
 CTS_KEY := $(call content_key,$(PLACE_KEY) $(TREE_BALANCE),$(SESSION) flow/scripts/cts.tcl)
-ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl)
+ROUTE_KEY := $(call content_key,$(CTS_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/route.tcl flow/scripts/macro_diodes.tcl)
 ECO_KEY := $(call content_key,$(ROUTE_KEY) $(CLOCK_LAYERS),$(SESSION) flow/scripts/eco.tcl flow/scripts/clock_eco.tcl constraints/mhd_shift.sdc $(GRADE_ECO_SCRIPT) flow/scripts/antenna.tcl flow/scripts/patch.tcl)
 GDS_KEY := $(call content_key,$(ECO_KEY),flow/scripts/fill.tcl flow/scripts/density.py)
 ifdef GRADE
@@ -256,7 +256,7 @@ signoff:
 	$(call each_block,signoff,signoff-block); \
 	for block in $(BLOCKS); do \
 		echo "signoff: $$block"; \
-		grep -E '^SIGNOFF|^scan-sim:.*(PASS|FAIL)|^xcheck:.*(PASS|FAIL)|^clock report: [0-9]|^views: [0-9]' build/signoff_$$block.log || true; \
+		grep -E '^SIGNOFF|^scan-sim:.*(PASS|FAIL)|^xcheck:.*(PASS|FAIL)|^clock report: [0-9]|^views: [0-9]|^antenna check: (PASS|FAIL)' build/signoff_$$block.log || true; \
 	done; \
 	exit $$status
 
@@ -270,6 +270,7 @@ signoff-block:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory antenna-check || status=1; \
 	exit $$status
 
 # Write the block's main figures into runs/signoff.csv again, by hand, after
@@ -285,11 +286,22 @@ record:
 clock-report: eco
 	$(call run_script,flow/scripts/clock_report.tcl) 2>&1 | tee $(LOGS)/clock_report.log
 
+# The kit's cumulative antenna rule on the GDS, with the SRAMs' own metal
+# and gates, each diode or driver counted only from the metal that joins it.
+# Sign-off's antenna check reads the SRAMs' abstracts and does not see those.
+.PHONY: antenna-check test-antenna
+antenna-check: gds
+	flow/scripts/antenna_check.sh $(BUILD)/7_eco.gds $(DESIGN) $(OUT)/antenna $(THREADS) 2>&1 | tee $(LOGS)/antenna_check.log
+
+# The antenna check on three small layouts, two that it must fail
+test-antenna:
+	tests/antenna/run.sh build/antenna_test
+
 # Checks
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(RESULTS)/early -j $(THREADS)
 
-# Checks of every landing: model, bench, coverage, mutants, flow to placement
+# Checks of every landing: model, antenna check, bench, coverage, mutants, flow to placement
 .PHONY: test test-model test-function scan-sim-placed
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -306,13 +318,13 @@ scan-sim-placed: place
 test-block: test-function ci-flow check-floorplan early xcheck scan-sim-placed
 	@echo "test: $(DESIGN): 6 passed, 0 failed"
 
-test: test-model
+test: test-model test-antenna
 	$(call each_block,test,test-block); \
 	for block in $(BLOCKS); do \
 		grep -E '^SIGNOFF|^test: ' build/test_$$block.log || true; \
 		grep -q "^test: $$block: 6 passed" build/test_$$block.log || { echo "test: $$block FAILED, last lines of build/test_$$block.log:"; tail -40 build/test_$$block.log; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "test: model and 6 checks on each of $(BLOCKS) passed, 0 failed"; \
+	[ $$status -eq 0 ] && echo "test: model, antenna check and 6 checks on each of $(BLOCKS) passed, 0 failed"; \
 	exit $$status
 
 check-floorplan: place

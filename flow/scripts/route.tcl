@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $root/constraints/mhd_flow.sdc
@@ -48,6 +49,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+
+# Antenna diodes at every SRAM input and at every gate that an SRAM drives
+mhd_place_macro_diodes macro_diode
 
 # Global route
 pin_access
