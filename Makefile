@@ -291,7 +291,7 @@ clock-report: eco
 # Sign-off's antenna check reads the SRAMs' abstracts and does not see those.
 .PHONY: antenna-check test-antenna
 antenna-check: gds
-	flow/scripts/antenna_check.sh $(BUILD)/7_eco.gds $(DESIGN) $(OUT)/antenna $(THREADS) 2>&1 | tee $(LOGS)/antenna_check.log
+	flow/scripts/antenna_check.sh $(BUILD)/7_eco.gds $(DESIGN) $(OUT)/antenna $(THREADS) $(BUILD)/7_eco.odb 2>&1 | tee $(LOGS)/antenna_check.log
 
 # The antenna check on three small layouts, two that it must fail
 test-antenna:

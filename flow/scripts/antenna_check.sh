@@ -2,7 +2,10 @@
 # The kit's cumulative antenna rule on a GDS, with each diode or driver
 # counted only from the metal that joins it to the gate
 #
-# Usage: antenna_check.sh GDS TOPCELL OUTDIR [THREADS]
+# Usage: antenna_check.sh GDS TOPCELL OUTDIR [THREADS [ODB]]
+#
+# With ODB, the database that the GDS was written from, the cells under
+# the markers are named too.
 #
 # The kit's antenna deck flags a net as protected once any diode joins it on
 # any metal, and then holds it to the far looser limit for protected gates.
@@ -19,13 +22,14 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-  echo "usage: antenna_check.sh GDS TOPCELL OUTDIR [THREADS]" >&2
+  echo "usage: antenna_check.sh GDS TOPCELL OUTDIR [THREADS [ODB]]" >&2
   exit 2
 fi
 gds=$1
 top=$2
 out=$3
 threads=${4:-8}
+odb=${5:-}
 here=$(cd "$(dirname "$0")" && pwd)
 deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -67,4 +71,10 @@ echo "antenna check: the deck ran in $(( $(date +%s) - start )) s"
 [ -s "$out/antenna.lyrdb" ] || fail "klayout wrote no report"
 grep -q "Executing Ant.b_TopMetal2" "$out/klayout.log" || fail "the log does not show the last metal layer's rule"
 
-python3 "$here/antenna_report.py" "$out/antenna.lyrdb" "$out/markers.tsv"
+status=0
+python3 "$here/antenna_report.py" "$out/antenna.lyrdb" "$out/markers.tsv" || status=$?
+if [ "$status" = 1 ] && [ -n "$odb" ] && [ -s "$out/markers.tsv" ]; then
+  MHD_ANTENNA_ODB=$odb MHD_ANTENNA_MARKERS=$out/markers.tsv \
+    openroad -no_init -exit "$here/antenna_cells.tcl" 2>&1 | grep '^antenna cells:' | tee "$out/cells.txt" || true
+fi
+exit "$status"

@@ -250,6 +250,58 @@ foreach line [split $slews \n] {
 }
 report_check_types -max_slew -violators
 
+# Buffer each SRAM output over its capacitance limit
+# An SRAM output cannot be resized, and repair_design leaves its net alone
+# (mhd: a sample buffer's A_DOUT[2] at 0.07 pF against 0.06, with its
+# register 211 um away). The buffer stands beside the pin and drives the
+# net's loads. Its input gets a diode beside it, as every gate that an SRAM
+# drives has one (flow/scripts/macro_diodes.tcl).
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set caps [sta::redirect_string_end]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set output_buffers 0
+foreach line [split $caps \n] {
+  if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit cap]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  # A grade's later ECO rounds find the names of the earlier ones taken
+  set index 0
+  while {[$block findInst eco_sram_out_$index] ne "NULL" || [$block findInst eco_sram_out_diode_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+    -buffer_name eco_sram_out_$index -net_name eco_sram_out_net_$index \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  # The buffer is the one cell input left on the SRAM's net
+  set net [$iterm getNet]
+  set inputs {}
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+      lappend inputs $sink
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "eco: $name drives [llength $inputs] cell inputs after its buffer, not 1"
+  }
+  set buffer [[lindex $inputs 0] getInst]
+  set diode [odb::dbInst_create $block $diode_master eco_sram_out_diode_$index]
+  lassign [$buffer getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "eco: buffered $name ([$buffer getName], diode [$diode getName]), capacitance $cap pF over its $limit pF limit"
+  incr output_buffers
+}
+report_check_types -max_capacitance -violators
+
 # Shorten the hold delay cells on the failing paths
 # repair_timing stops here on the first resized driver (RSZ-0074), since it
 # times changed nets from global routes that miss some of their pins. Each
