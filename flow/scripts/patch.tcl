@@ -1,11 +1,9 @@
 # Metal patches on the routed database, after the antenna stage
 #
 # The router can end a wire on an SRAM pin with a jog that its own rules
-# accept and the kit's Metal2 space rule does not: on mhd4, the wire into
-# bin 3's metric-store A_BIST_BM[2] leaves the pin's right edge 0.045 um from
-# the inner corner of its own L, 0.205 um lower, under the 0.21 um space or
-# notch (M2.b) measured corner to corner. Each patch below adds one rectangle
-# to the wire of the net on a named macro pin, which closes such a corner.
+# accept and the kit's Metal2 space rule (M2.b, 0.21 um, measured corner to
+# corner) does not. Each patch below adds one rectangle to the wire of the
+# net on a named macro pin, which closes such a corner. No block has one.
 #
 # A patch holds for one layout only: before it is drawn, the net's wire must
 # still have a point on the patch's layer at the patch's anchor. If the
@@ -17,8 +15,6 @@ source [file join [file dirname [info script]] open.tcl]
 # design, macro instance, pin, layer, anchor {x y}, rectangle {x0 y0 x1 y1},
 # all in database units (nm)
 set patches {
-  {mhd4 g_bin[3].u_bin/u_metric_store/u_sram/u_macro A_BIST_BM[2] Metal2
-    {678480 179025} {678575 179020 678820 179155}}
 }
 
 set design $::env(MHD_DESIGN)
