@@ -1,4 +1,4 @@
-# Antenna diodes beside the pins that the ECO left over the limit
+# Antenna diodes beside the pins that the ECO left over or near the limit
 
 source [file join [file dirname [info script]] open.tcl]
 
@@ -7,33 +7,57 @@ mhd_set_rc
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# List the pins over the limit, as net and pin names without escapes
+# The margin under each cumulative limit, in ratio units
+# check_antennas leaves out the gate's own cell pin on Metal1, which the
+# kit's deck counts: the largest such term in the cell library is 5.3
+# (sg13g2_sdfbbp_1 SET_B, pin area over gate area in the cell LEF), and
+# 3.9 for the hold cells' input. On mhd, four gates that check_antennas
+# read at 197.1 to 199.98 read 200.7 to 201.7 in the kit's deck.
+set ::antenna_margin 10.0
+
+# List the pins over or within the margin of a cumulative metal limit, as
+# net and pin names without escapes, and count those over the limit
 proc violating_pins {report} {
-  check_antennas -report_file $report
+  check_antennas -verbose -report_file $report
   set file [open $report]
-  set lines [split [read $file] "\n"]
-  close $file
   set pins {}
+  set over [dict create]
   set net_name ""
   set pin_name ""
-  foreach line $lines {
+  set layer ""
+  set cumulative ""
+  while {[gets $file line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
       set net_name [string map {\\ {}} $name]
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
       set pin_name [string map {\\ {}} $name]
-    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
-      if {[lsearch -exact $pins [list $net_name $pin_name]] < 0} {
-        lappend pins [list $net_name $pin_name]
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+      set cumulative ""
+    } elseif {[regexp {^\s+Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set cumulative $value
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+      if {$cumulative ne "" && $required > 0 && [string match *Metal* $layer]
+          && $cumulative >= $required - $::antenna_margin && $pin_name ne ""} {
+        if {[lsearch -exact $pins [list $net_name $pin_name]] < 0} {
+          lappend pins [list $net_name $pin_name]
+        }
+        puts "antenna: $pin_name on $net_name, $layer cumulative ratio $cumulative against $required"
+        if {$cumulative >= $required} {
+          dict set over $pin_name 1
+        }
       }
+      set cumulative ""
     }
   }
+  close $file
+  set ::antenna_over [dict size $over]
   return $pins
 }
 
 # Leave a clean database as the ECO wrote it
 set pins [violating_pins $build/reports/7_eco_antenna_pins.rpt]
 if {[llength $pins] == 0} {
-  puts "antenna: no pin over the limit, 7_eco kept"
+  puts "antenna: no pin over or within $::antenna_margin of the limit, 7_eco kept"
   exit
 }
 
@@ -53,7 +77,7 @@ set index 0
 # goes beside the gate's own cell. A net that is routed again can put
 # another of its gates over the limit, so this runs up to three rounds.
 for {set round 0} {$round < 3 && [llength $pins]} {incr round} {
-  puts "antenna: round $round, [llength $pins] pins over the limit: $pins"
+  puts "antenna: round $round, [llength $pins] pins over or within $::antenna_margin of the limit: $pins"
   set instances [dict create]
   foreach inst [$block getInsts] {
     dict set instances [string map {\\ {}} [$inst getName]] $inst
@@ -112,8 +136,8 @@ for {set round 0} {$round < 3 && [llength $pins]} {incr round} {
     -droute_end_iter 64 -verbose 1
   set pins [violating_pins $build/reports/7_eco_antennas.rpt]
 }
-set left [llength $pins]
-puts "antenna: $left pins over the limit after the diodes"
+set left $::antenna_over
+puts "antenna: $left pins over the limit and [llength $pins] over or within $::antenna_margin of it after the diodes"
 global_connect
 
 # Write the database, its netlists and its extraction again
