@@ -165,10 +165,10 @@ legalize_changed [changed_cells 0]
 set leaves [mhd_fix_clock_leaves 0.19 ecoleaf]
 puts "eco: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_clock_slew]"
 
-# Balance the clk registers' arrivals once extracted
-# A tree balanced on the global routes still reads a few leaves early or
-# late once extracted: in trial mhd4-03 V2, seven BIST registers behind a
-# delay buffer that the tree stage had added on placement parasitics arrived
+# Balance the clk registers' arrivals once extracted, on every block
+# A tree balanced on placement parasitics or on the global routes still
+# reads a few leaves early or late once extracted: in trial mhd4-03 V2,
+# seven BIST registers behind a delay buffer that the tree stage had added on placement parasitics arrived
 # 0.18 ns after the median register, leaves split under full parents up to
 # 0.17 ns after it, and leaves of bin 1 0.13 ns before it. Each leaf whose
 # latest register arrives over 0.15 ns after the median takes the larger
@@ -177,46 +177,44 @@ puts "eco: $leaves clock leaves mended, worst clock-pin slew at slow [mhd_worst_
 # a buffer for all its registers, ahead of the hold repair below: buffering
 # only the early ones let the rest of the net arrive earlier still (trial
 # mhd4-03 V4).
-if {[info exists ::env(MHD_TREE_BALANCE)] && $::env(MHD_TREE_BALANCE) eq "global_route"} {
-  set late_limit 0.15
-  set early_limit 0.10
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
+set late_limit 0.15
+set early_limit 0.10
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set resized 0
-  foreach leaf [mhd_clock_leaves clk] {
-    lassign $leaf inst pins
-    lassign [mhd_pins_timing $pins] late slew
-    set original [[$inst getMaster] getName]
-    if {$late <= $median + $late_limit || [lsearch -exact $sizes $original] < 0} {
-      continue
-    }
-    set best $original
-    set best_error [expr {abs($late - $median)}]
-    foreach size [lrange $sizes [expr {[lsearch -exact $sizes $original] + 1}] end] {
-      $inst swapMaster [[ord::get_db] findMaster $size]
-      lassign [mhd_pins_timing $pins] size_late size_slew
-      if {$size_slew <= 0.19 && abs($size_late - $median) < $best_error} {
-        set best $size
-        set best_error [expr {abs($size_late - $median)}]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    if {$best ne $original} {
-      puts [format "eco: late clk leaf %s %s to %s, latest register %.3f ns against a median of %.3f ns" \
-        [$inst getName] $original $best $late $median]
-      incr resized
-    }
-  }
-  set early [mhd_delay_early_clock_pins clk [expr {$median - $early_limit}] sg13g2_buf_2 ecoearly 1 0 1]
-  puts [format "eco: %d late clk leaf drivers resized, %d buffers delay clk registers under %.3f ns on the extraction" \
-    $resized $early [expr {$median - $early_limit}]]
 }
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+foreach leaf [mhd_clock_leaves clk] {
+  lassign $leaf inst pins
+  lassign [mhd_pins_timing $pins] late slew
+  set original [[$inst getMaster] getName]
+  if {$late <= $median + $late_limit || [lsearch -exact $sizes $original] < 0} {
+    continue
+  }
+  set best $original
+  set best_error [expr {abs($late - $median)}]
+  foreach size [lrange $sizes [expr {[lsearch -exact $sizes $original] + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    lassign [mhd_pins_timing $pins] size_late size_slew
+    if {$size_slew <= 0.19 && abs($size_late - $median) < $best_error} {
+      set best $size
+      set best_error [expr {abs($size_late - $median)}]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    puts [format "eco: late clk leaf %s %s to %s, latest register %.3f ns against a median of %.3f ns" \
+      [$inst getName] $original $best $late $median]
+    incr resized
+  }
+}
+set early [mhd_delay_early_clock_pins clk [expr {$median - $early_limit}] sg13g2_buf_2 ecoearly 1 0 1]
+puts [format "eco: %d late clk leaf drivers resized, %d buffers delay clk registers under %.3f ns on the extraction" \
+  $resized $early [expr {$median - $early_limit}]]
 
 # Buffer each load whose own Liberty slew limit is under the flow's target,
 # and each SRAM pin over its limit
