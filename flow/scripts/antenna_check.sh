@@ -40,7 +40,10 @@ fail() {
 
 [ -f "$deck_dir/antenna.drc" ] || fail "no antenna deck at $deck_dir"
 [ -f "$gds" ] || fail "no GDS at $gds"
+# KLayout reads a relative report path from the layout's folder
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/markers.tsv" "$out/klayout.log"
 
 # The run-time deck
