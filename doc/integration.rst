@@ -72,26 +72,26 @@ about 0.27 ns at slow and 0.08 ns at fast.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay (ns, views of signoff-13)
+   * - Insertion delay (ns, views of signoff-14)
      - slow
      - fast
    * - ``clk``, earliest to latest sink
-     - 0.720 to 1.534
-     - 0.331 to 0.712
+     - 0.784 to 1.580
+     - 0.372 to 0.752
    * - ``clk``, mean of its 5,429 registers
-     - 1.396
-     - 0.637
+     - 1.434
+     - 0.664
    * - ``pclk``, earliest to latest sink
-     - 1.759 to 1.839
-     - 0.745 to 0.783
+     - 1.775 to 1.793
+     - 0.750 to 0.765
    * - ``pclk``, mean of its 133 registers
-     - 1.769
-     - 0.753
+     - 1.783
+     - 0.758
 
 In scan shift the tester drives both clock pins in phase. With the
 ``sg13g2_buf_4`` at each pin, sign-off reads the registers' mean arrival at
-slow as 1.630 ns on ``clk`` and 1.810 ns on ``pclk``, and mode shift meets
-hold with 0.022 ns at worst (run signoff-13). A skew between the two pins at
+slow as 1.675 ns on ``clk`` and 1.824 ns on ``pclk``, and mode shift meets
+hold with 0.032 ns at worst (run signoff-14). A skew between the two pins at
 the chip comes on top of that.
 
 Resets
@@ -152,7 +152,7 @@ must cross the straps and drop TopVia2 onto them. The block's static drop
 was analysed with the supply fed only where horizontal TopMetal2 straps,
 10 um wide, VDD and VSS alternating every 50 um, cross those straps, starting
 25 um (VDD) and 75 um (VSS) above the die's south edge. With that grid the
-block's own drop is 0.09% (1.06 mV) at 79.1 mW (run signoff-13), which leaves
+block's own drop is 0.09% (1.06 mV) at 79.2 mW (run signoff-14), which leaves
 2.9% of the specification's 3% per rail to the chip grid. A sparser grid raises the
 block's share.
 
@@ -172,7 +172,7 @@ windows, placed half a window apart inside the block, and writes
 ``reports/density.rpt``. The figures below are for your planning. No
 project script judges them.
 
-.. list-table:: Layer density of the filled GDS (run signoff-13)
+.. list-table:: Layer density of the filled GDS (run signoff-14)
    :header-rows: 1
 
    * - Layer
@@ -181,43 +181,43 @@ project script judges them.
      - Window rule
      - Chip rule
    * - Activ
-     - 32.3%
-     - 31.9%
+     - 32.4%
+     - 32.0%
      - 25 to 65%
      - 35 to 55%
    * - GatPoly
-     - 17.4%
-     - 16.8%
+     - 17.3%
+     - 16.7%
      - none
      - at least 15%
    * - Metal1
-     - 40.7%
-     - 39.9%
+     - 40.6%
+     - 39.8%
      - 25 to 75%
      - 35 to 60%
    * - Metal2
-     - 28.8%
-     - 26.7%
+     - 28.7%
+     - 26.6%
      - 25 to 75%
      - 35 to 60%
    * - Metal3
-     - 30.2%
-     - 27.8%
+     - 30.4%
+     - 27.9%
      - 25 to 75%
      - 35 to 60%
    * - Metal4
-     - 42.2%
-     - 39.7%
+     - 41.6%
+     - 39.2%
      - 25 to 75%
      - 35 to 60%
    * - Metal5
-     - 46.2%
-     - 37.0%
+     - 45.9%
+     - 37.1%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 34.4%
-     - 31.6%
+     - 35.2%
+     - 33.1%
      - none
      - 25 to 70%
    * - TopMetal2
@@ -270,6 +270,13 @@ What the views leave out
   (``apb_addr[1:0]``, ``apb_wdata[31:16]`` and the four pad bits of
   ``s_axis_tdata``) carry only their pin metal. The LEF gives no
   ``ANTENNAMAXAREACAR``, ``ANTENNAMAXCUTCAR``, side areas or OXIDE2 models.
+- The SRAMs' inner wires and gates are inside the block and are not in the
+  LEF's figures. Every SRAM input and every gate that an SRAM output drives
+  has a diode beside it, and the block's own antenna check passes the
+  block's GDS with each diode counted only from the metal that joins it
+  (``make antenna-check``, run signoff-14). A diode that your chip adds for
+  a net into one of the block's inputs protects the gates inside only from
+  the metal that joins it to them, so place it beside the block's pin.
 - The timing models carry no on-chip variation, take no slew at the clock
   pins into account and are written for mode func only. Time shift mode with
   the netlist, the SPEF and ``mhd_shift.sdc``.
@@ -286,7 +293,7 @@ The four-bin block
 block of its own of 1759.68 x 1175.58 um. Choose it when the receiver needs
 the wider frequency range of four bins, and ``mhd`` when three bins cover
 it: ``mhd4`` costs 28% more area and 27% more power (100.7 mW against
-79.1 mW at typical on the workload, run signoff-13). Both
+79.2 mW at typical on the workload, run signoff-14). Both
 blocks take the same clocks, budgets and chip guarantees, and both sustain
 512 cycles per 256-symbol burst. Each block is signed off on its own
 (README, Releases); a chip instantiates one of them.
@@ -325,33 +332,33 @@ names changed (``mhd4_top.v``, ``mhd4_func.sdc``, ``mhd4_shift.sdc``). Of its
 LEF's 358 signal pins, 205 carry ``ANTENNAGATEAREA`` and 138
 ``ANTENNADIFFAREA`` equal to their nets' areas in the database, and all 358
 carry ``ANTENNAPARTIALMETALAREA`` on their pin layer (views checks of
-signoff-13). The same 22 inputs are unread.
+signoff-14). The same 22 inputs are unread.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``mhd4`` insertion delay (ns, views of signoff-13)
+   * - ``mhd4`` insertion delay (ns, views of signoff-14)
      - slow
      - fast
    * - ``clk``, earliest to latest sink (SRAM clock pins included)
-     - 0.879 to 1.871
-     - 0.426 to 0.876
+     - 0.859 to 1.794
+     - 0.402 to 0.833
    * - ``clk``, mean of its registers
-     - 1.657
-     - 0.767
+     - 1.615
+     - 0.743
    * - ``pclk``, earliest to latest sink
-     - 1.991 to 2.065
-     - 0.838 to 0.870
+     - 1.992 to 2.020
+     - 0.838 to 0.859
    * - ``pclk``, mean of its registers
-     - 2.003
+     - 2.005
      - 0.849
 
 With the ``sg13g2_buf_4`` at each clock pin, sign-off reads ``mhd4``'s mean
-register arrival at slow as 1.908 ns on ``clk`` and 2.043 ns on ``pclk``
-(signoff-13). The ``pclk`` registers arrive 0.13 ns after the ``clk``
-registers, against 0.18 ns in ``mhd``.
+register arrival at slow as 1.863 ns on ``clk`` and 2.044 ns on ``pclk``
+(signoff-14). The ``pclk`` registers arrive 0.18 ns after the ``clk``
+registers, against 0.15 ns in ``mhd``.
 
-.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-13)
+.. list-table:: Layer density of ``mhd4``'s filled GDS (run signoff-14)
    :header-rows: 1
 
    * - Layer
@@ -360,18 +367,18 @@ registers, against 0.18 ns in ``mhd``.
      - Window rule
      - Chip rule
    * - Activ
-     - 32.4%
-     - 31.6%
+     - 32.5%
+     - 31.7%
      - 25 to 65%
      - 35 to 55%
    * - GatPoly
-     - 17.5%
-     - 16.8%
+     - 17.4%
+     - 16.6%
      - none
      - at least 15%
    * - Metal1
      - 40.6%
-     - 40.2%
+     - 40.1%
      - 25 to 75%
      - 35 to 60%
    * - Metal2
@@ -381,22 +388,22 @@ registers, against 0.18 ns in ``mhd``.
      - 35 to 60%
    * - Metal3
      - 29.7%
-     - 27.4%
+     - 27.3%
      - 25 to 75%
      - 35 to 60%
    * - Metal4
-     - 42.5%
-     - 37.1%
+     - 42.2%
+     - 36.9%
      - 25 to 75%
      - 35 to 60%
    * - Metal5
-     - 45.5%
-     - 37.1%
+     - 45.7%
+     - 37.6%
      - 25 to 75%
      - 35 to 60%
    * - TopMetal1
-     - 34.0%
-     - 30.9%
+     - 33.7%
+     - 30.6%
      - none
      - 25 to 70%
    * - TopMetal2
@@ -423,9 +430,9 @@ straps and feed points are ``mhd4``'s too. A chip instantiates one of
 
 Choose ``mhd4_160`` when the return link's symbol rate exceeds 65 Msymbol/s
 and ``clk`` runs above 137.5 MHz, up to 160 MHz; choose ``mhd4`` otherwise,
-since the grade costs power: 117.0 mW at typical on the workload at
-6.25 ns, against ``mhd4``'s 100.7 mW at 7.27 ns, with 53,953 cells placed
-against 53,743 (run signoff-13). The chip's side of every budget is unchanged: the port
+since the grade costs power: 116.8 mW at typical on the workload at
+6.25 ns, against ``mhd4``'s 100.7 mW at 7.27 ns, with 55,440 cells placed
+against 55,329 (run signoff-14). The chip's side of every budget is unchanged: the port
 budgets are the same absolute figures from the mean register arrival
 (2.9, 3.6, 8 and 3.3 ns), because the chip's wires behind them do not get
 faster, and ``pclk``, scan shift, resets, BIST and the guarantees above are

@@ -1050,7 +1050,10 @@ Each mend is judged on the slow corner against the median register:
    bins 0.023 ns later.
 
 The moved cells are legalized with the ECO's new cells and their nets
-routed again.
+routed again. After the mends, the ECO of every block balances the
+registers again on the extraction, as the last step of the four-bin
+block's recipe below describes: it sizes up late leaves and delays every
+net with a register over 0.10 ns before the median.
 
 The tree aims at the figures below, at slow on the extracted block.
 
@@ -1155,27 +1158,50 @@ wires on neighbouring tracks stand 0.64 um apart, and in run route-04 the
 wires that cross the south store on TopMetal1 left about 100 spacing faults
 that the detailed router was still clearing after 40 iterations.
 
-Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes,
-and again after the ECO's detailed routing in up to three rounds. A pin that
-is still over the limit after those rounds gets a diode placed beside its own
-cell, and its net is routed again, in up to three more rounds
-(``flow/scripts/antenna.tcl``). ``repair_antennas`` had left one such pin in
-``mhd4`` (run signoff-11), because its diode stood where the router kept the
-long Metal2 segment in front of the gate.
+The SRAMs' LEF abstracts give each pin its gate or diffusion area and the
+metal beside the pin, but not the SRAM's inner wires. In the GDS an input's
+net reaches the SRAM's gates through those wires, and an output's driver
+joins its pin only on a higher metal inside the SRAM, so a net into or out
+of an SRAM can break the kit's cumulative antenna rule in the GDS while the
+router's antenna check, which reads the abstracts, passes it. Before global
+routing the routing stage therefore places an ``sg13g2_antennanp`` beside
+each SRAM input pin and beside each cell input that an SRAM output drives,
+whatever the route (``flow/scripts/macro_diodes.tcl``): 1,026 and 224 on
+``mhd``, 1,308 and 288 on each four-bin block. Only the diodes are
+legalized, each on the nearest free site below the pin edge's keep-out,
+within 63 um of its pin. The ECO buffers an SRAM output that is over its
+capacitance limit, since ``repair_design`` does not, and gives the buffer's
+input a diode too.
+
+Antennas are then repaired on the global routes with ``sg13g2_antennanp``
+diodes, and again after the ECO's detailed routing in up to three rounds.
+The antenna stage (``flow/scripts/antenna.tcl``) then places a diode beside
+the cell of every gate that the router's check reads over or within 10 of a
+cumulative limit, and routes its net again, in up to three more rounds. The
+margin covers what the router's check leaves out and the kit's deck counts:
+the gate's own cell pin on Metal1, up to 5.3 in the cell library (pin area
+over gate area in the cell LEF).
+
+The block's own antenna check (``make antenna-check``,
+``flow/scripts/antenna_check.sh``) runs the kit's antenna deck on the filled
+GDS in a run-time copy in which a diode or driver protects a gate only from
+the metal that joins it, and holds every gate to the unprotected limit of
+200. It reads the SRAMs' own metal and gates. The kit's deck as shipped
+counts any diffusion on the net as protection, whatever metal joins it, and
+then allows 20,000. ``make signoff`` runs the check on each block, and
+``make test`` shows it failing two small layouts (``tests/antenna``), one of
+which the kit's deck passes.
 
 The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before
 detailed routing, since the kit's decap cells break M1.b beside some cells.
 
 The last step of the ECO draws the block's listed metal patches
 (``flow/scripts/patch.tcl``): each adds one rectangle to the wire of the net
-on a named macro pin, after checking that the route still has the point that
-the patch was drawn for, and the stage stops if it has not. ``mhd4`` has one.
-Its router ended the wire into bin 3's metric-store ``A_BIST_BM[2]`` with an
-L-shaped jog whose inner corner stood 0.045 um right of and 0.205 um below
-the pin's right edge, 0.2099 um apart corner to corner, which the kit's
-Metal2 space or notch rule (M2.b, 0.21 um) counts and the router's own rules
-do not. The patch fills the corner between the pin and the jog, over 0.245
-by 0.135 um. ``mhd`` and ``mhd4_160`` have none.
+on a named macro pin, where the router ended a wire with a jog whose inner
+corner the kit's Metal2 space or notch rule (M2.b, 0.21 um, corner to
+corner) counts and the router's own rules do not. Before drawing, it checks
+that the route still has the point that the patch was drawn for, and the
+stage stops if it has not. No block has a patch on its present layout.
 
 Flow targets and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1414,7 +1440,8 @@ spread, selected by its make settings so that ``mhd``'s flow is unchanged:
    leaf where no other size came nearer, at twice ``sg13g2_buf_8``'s
    internal power, and clock power missed its target (25.06 mW, trial
    mhd4-02 E; 21.56 mW with the step, mhd4-03 V2).
-#. The ECO balances the registers again on the extraction. A leaf whose
+#. The ECO balances the registers again on the extraction, as on every
+   block. A leaf whose
    latest register arrives over 0.15 ns after the median register takes
    the larger driver that brings it nearest the median within the flow's
    0.19 ns clock-pin slew target, and every register of a net with a
@@ -1434,7 +1461,8 @@ The block's own targets, on top of every target of the requirements, are:
      - at most 0.25 ns
      - at most 0.30 ns
      - ``mhd`` met 0.25 ns with 0.1 ps in hand (signoff-07), and meets it
-       with 0.232 ns after the ECO's clock mends (signoff-13). The four-bin
+       with 0.241 ns after the ECO's clock mends and balancing
+       (signoff-14). The four-bin
        die is 13% larger each way, and its tree about 0.2 ns deeper.
    * - clk insertion delay, mean register
      - at most 2.1 ns
@@ -1712,9 +1740,9 @@ Clock spread
 ~~~~~~~~~~~~
 
 The grade keeps ``mhd4``'s clock targets (Clock tree and targets). On the
-layout of the crossing repair, with the ECO's clock mends (run signoff-13),
-its register arrival spread at slow is 0.286 ns, its longest leaf 179 um
-and its hold cells 1,086, within them.
+layout with the SRAM diodes and the ECO's clock mends (run signoff-14),
+its register arrival spread at slow is 0.260 ns, its longest leaf 172 um
+and its hold cells 1,084, within them.
 
 The earlier layout of mhd4_160-01 met the leaf (180 um) and hold-cell
 (1,135) targets and missed the spread: 0.477 ns against at most 0.30 ns

@@ -51,3 +51,6 @@ signoff-12 mhd4_160,make record on signoff-11's layout with the patch stage (no 
 signoff-13 mhd,make record on signoff-11's route with the clock ECO of 4388fca and the views of 94e9004: SIGNOFF PASS,0.605,0.00,0.022,14.68,0,0,701959,1037755,41028
 signoff-13 mhd4,make record on signoff-11's route with the clock ECO of 4388fca and the views of 6ebd22f: SIGNOFF PASS,0.882,0.00,0.058,14.08,0,0,902557,1331533,53743
 signoff-13 mhd4_160,make record on signoff-11's route with the clock ECO of 4388fca and the views of 94e9004: SIGNOFF PASS,0.143,0.00,0.042,14.02,0,0,904018,1332994,53953
+signoff-14 mhd,make record on the layout with the SRAM diodes (build of 675f963's scripts) and the views of 87951e2: SIGNOFF PASS,0.666,0.00,0.032,14.66,0,0,708414,1044210,42247
+signoff-14 mhd4,make record on the layout with the SRAM diodes (build of 675f963's scripts) and the views of dd79957: SIGNOFF PASS,0.747,0.00,0.034,14.03,0,0,911028,1340005,55329
+signoff-14 mhd4_160,make record on the layout with the SRAM diodes (build of 675f963's scripts) and the views of a502755: SIGNOFF PASS,0.133,0.00,0.031,14.25,0,0,911907,1340883,55440

@@ -23,8 +23,8 @@ recorded in [runs/](runs/), with the routed layout
 
 ## Status
 
-Release 1.3 is in progress and **not released**. It brings two changes, and
-all three blocks are laid out again for the first of them:
+Release 1.3 is in progress and **not released**. It brings three changes,
+and all three blocks are laid out again for them:
 
 - **The crossings' first-word rule.** Each receiving side of the
   configuration and status crossings now completes its first handshake after
@@ -38,56 +38,65 @@ all three blocks are laid out again for the first of them:
   and two sign-off faults remove the rule on either side.
 - **The speed grade `mhd4_160`**, the four-bin block closed at 160 MHz
   (6.25 ns) on `mhd4`'s die and pins (section below).
+- **Antenna diodes at the SRAMs.** The SRAMs' LEF abstracts leave out their
+  inner wires, so the router's and sign-off's antenna checks do not see
+  them, and signoff-13's `mhd4` broke the kit's cumulative antenna rule in
+  its GDS on two address nets into bin 0's metric store (ratios 262 and
+  252 against 200). Before global routing, every SRAM input pin and every
+  cell input that an SRAM output drives now gets an `sg13g2_antennanp`
+  beside it, and the ECO's antenna stage places a diode beside every gate
+  within 10 of a cumulative limit as the router counts it (specification,
+  Routing). The block's own antenna check, `make antenna-check`, runs the
+  kit's antenna deck on the GDS with each diode or driver counted only from
+  the metal that joins it, and `make signoff` runs it on each block.
 
-The RTL change was taken into the layouts by a new layout run of each block,
-not by an ECO on release 1.2.1's databases. Up to the routed database the
-layouts are this machine's build of the sources of commit 8b9f380 at eight
-threads a block (run signoff-11). The ECO on each routed database starts
-with three clock-tree mends on the extraction (`flow/scripts/clock_eco.tcl`,
-commit 4388fca; specification, Clock tree): it takes out the tree
-builder's delay stages and the isolation buffers whose registers arrive
-late, and moves far balancing loads beside their leaf drivers. It ends with
-the antenna stage (`flow/scripts/antenna.tcl`), which places two diodes on
-one `mhd4` net that the ECO's antenna rounds leave, and the patch stage
-(`flow/scripts/patch.tcl`), which closes one Metal2 notch that the router
-drew at an SRAM pin of `mhd4` (specification, Routing). On `mhd` and
-`mhd4_160` those two stages find nothing to do. The figures below are from
-run signoff-13 on that build: with each block's views committed,
-`make record DESIGN=<block>` (the whole sign-off with `--record`), then
-`make scan-sim`, `make xcheck` and `make clock-report`. The views' headers
-name 4388fca, the sources' last commit, and the views, records and run
-record are committed. The pictures are signoff-11's: the ECO does not
-change the stages that they show.
+The layouts are this machine's build at eight threads a block (run
+signoff-14): synthesis to the clock tree as in release 1.3's earlier
+layouts, the routing stage with the SRAM diodes, and the ECO on each
+routed database. The ECO starts with three clock-tree mends on the
+extraction (`flow/scripts/clock_eco.tcl`; specification, Clock tree) and
+then, on every block, sizes up late leaves and delays early ones there. It
+ends with the antenna stage (`flow/scripts/antenna.tcl`), which placed 10,
+8 and 13 diodes beside gates that the router's check read within 10 of the
+limit, and the patch stage (`flow/scripts/patch.tcl`), which has no patch.
+runs/signoff-14.rst says from which commit each stage's scripts ran; each
+is 675f963's content or gives the same result. The figures below are from
+that run: with each block's views committed, `make record DESIGN=<block>`
+(the whole sign-off with `--record`), then `make scan-sim`, `make xcheck`,
+`make clock-report` and `make antenna-check`. The views' headers name
+675f963, the sources' last commit.
 
 | Target | Limit | `mhd` | `mhd4` | `mhd4_160` |
 | --- | --- | --- | --- | --- |
 | period | | 7.2727 ns | 7.2727 ns | 6.25 ns |
-| setup at slow (typical, fast), 5% OCV, 220 ps uncertainty | slack >= 0 | +0.605 (+2.35, +2.88) ns | +0.882 (+2.37, +2.88) ns | +0.143 (+1.50, +1.83) ns |
-| hold at slow, typical, fast, both modes, 50 ps uncertainty | slack >= 0 | +0.044, +0.042, +0.022 ns | +0.169, +0.109, +0.058 ns | +0.202, +0.135, +0.042 ns |
-| scan shift setup at slow | slack >= 0 | +14.68 ns | +14.08 ns | +14.02 ns |
+| setup at slow (typical, fast), 5% OCV, 220 ps uncertainty | slack >= 0 | +0.666 (+2.38, +2.86) ns | +0.747 (+2.35, +2.89) ns | +0.133 (+1.23, +1.81) ns |
+| hold at slow, typical, fast, both modes, 50 ps uncertainty | slack >= 0 | +0.072, +0.052, +0.032 ns | +0.127, +0.078, +0.034 ns | +0.188, +0.113, +0.031 ns |
+| scan shift setup at slow | slack >= 0 | +14.66 ns | +14.03 ns | +14.25 ns |
 | cycles per 256-symbol burst | 540 (512 for `mhd4_160`) | 512 | 512 | 512 |
-| `power_mw`, typical, workload | 82, 105, 122 mW | 79.1 mW | 100.7 mW | 117.0 mW |
-| `clock_power_mw` | 20, 25, 29 mW | 18.4 mW | 21.1 mW | 24.7 mW |
-| static drop per rail | within 3% | 0.09% (1.06 mV) | 0.07% (0.83 mV) | 0.11% (1.33 mV) |
-| clk register arrival spread at slow (clock report) | 0.25, 0.30, 0.30 ns | 0.232 ns | 0.283 ns | 0.286 ns |
-| longest routed clk leaf net (clock report) | at most 250 um | 220 um | 201 um | 179 um |
-| hold delay cells (clock report) | 1,200, 1,600, 1,600 | 1,036 | 1,100 | 1,086 |
-| port-register clock skew at slow | at most 0.5 ns | 0.092 ns | 0.181 ns | 0.149 ns |
-| clock slew at typical | 150 ps | 106 ps | 107 ps | 108 ps |
-| cells as placed | planned 32,500, ceiling 65,000 | 41,028 (35,984 synthesized) | 53,743 (47,244 synthesized) | 53,953 (47,244 synthesized) |
+| `power_mw`, typical, workload | 82, 105, 122 mW | 79.2 mW | 100.7 mW | 116.8 mW |
+| `clock_power_mw` | 20, 25, 29 mW | 18.5 mW | 21.1 mW | 24.4 mW |
+| static drop per rail | within 3% | 0.09% (1.06 mV) | 0.07% (0.84 mV) | 0.11% (1.34 mV) |
+| clk register arrival spread at slow (clock report) | 0.25, 0.30, 0.30 ns | 0.241 ns | 0.284 ns | 0.260 ns |
+| longest routed clk leaf net (clock report) | at most 250 um | 225 um | 200 um | 172 um |
+| hold delay cells (clock report) | 1,200, 1,600, 1,600 | 1,007 | 1,086 | 1,084 |
+| port-register clock skew at slow | at most 0.5 ns | 0.107 ns | 0.188 ns | 0.152 ns |
+| clock slew at typical | 150 ps | 103 ps | 104 ps | 120 ps |
+| cells as placed | planned 32,500, ceiling 65,000 | 42,247 (35,984 synthesized) | 55,329 (47,244 synthesized) | 55,440 (47,244 synthesized) |
 | die, frozen 3:2 outline | | 1556.16 x 1035.72 um | 1759.68 x 1175.58 um | `mhd4`'s, and its 360 pins |
-| utilization of the core | | 66.3% | 66.1% | 66.1% |
-| bench, line and branch coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100%, 100%, 29/30 and 18/20 | pass, 100%, 100%, 28/30 and 19/20 | pass, 100%, 100%, 28/30 and 19/20 |
+| utilization of the core | | 66.7% | 66.5% | 66.5% |
+| bench, line and branch coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100%, 100%, 30/30 and 18/20 | pass, 100%, 100%, 28/30 and 19/20 | pass, 100%, 100%, 28/30 and 19/20 |
 | slew, capacitance, fanout; LVS, antennas, routing | clean | clean | clean | clean |
 | DRC, the kit's deck | clean | clean | clean | clean |
+| antennas in the GDS, SRAMs' inner wires and gates included, each diode or driver counted from the metal that joins it (`make antenna-check`) | every gate under 200 | clean | clean | clean |
 | layers | Metal1 to TopMetal1 | no shape on TopMetal2 | the same | the same |
 | scan shift through every chain, gate level; four-state check | pass | pass | pass | pass |
-| sign-off verdict (signoff-13) | SIGNOFF PASS | SIGNOFF PASS of `make record` (31 passed) | SIGNOFF PASS of `make record` (31 passed) | SIGNOFF PASS of `make record` (31 passed) |
+| sign-off verdict (signoff-14) | SIGNOFF PASS | SIGNOFF PASS of `make record` (31 passed) | SIGNOFF PASS of `make record` (31 passed) | SIGNOFF PASS of `make record` (31 passed) |
 
 The spread, leaf and hold-cell figures are the clock report on the
 extracted ECO database (`make clock-report`), which judges the project's
 own clock targets; the spread equals sign-off's clock skew. Pictures of
-signoff-11: [runs/mhd_route.png](runs/mhd_route.png),
+signoff-14 (the placement pictures are unchanged since signoff-11):
+[runs/mhd_route.png](runs/mhd_route.png),
 [runs/mhd_clock.png](runs/mhd_clock.png),
 [runs/mhd4_units.png](runs/mhd4_units.png),
 [runs/mhd4_route.png](runs/mhd4_route.png),
@@ -99,11 +108,13 @@ signoff-11: [runs/mhd_route.png](runs/mhd_route.png),
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its vectors; the RTL with the crossing repair and
 the self-checking bench with its reset cases; constraints for modes func and
-shift; the flow from synthesis through scan, clock tree, routing, the ECO
-with its clock-tree mends and its antenna and patch stages, metal fill and
-GDS to the hand-off views; the three blocks' layouts with every sign-off
-check passed and every clock-report target met (run signoff-13); and the
-scan-shift and four-state simulations of each.
+shift; the flow from synthesis through scan, clock tree, routing with the
+SRAM diodes, the ECO with its clock-tree mends and its antenna and patch
+stages, metal fill and GDS to the hand-off views; the block's own antenna
+check of the GDS and its test; the three blocks' layouts with every
+sign-off check passed, every clock-report target met and no gate over the
+antenna limit in the GDS (run signoff-14); and the scan-shift and
+four-state simulations of each.
 
 Open:
 
@@ -122,27 +133,34 @@ Weaknesses that no check fails: three drawn mutants of each four-bin block
 and two of `mhd` survive the bench (`mhd` 94 and 109; `mhd4` and
 `mhd4_160` 9, 27 and 107), each answered by an argument from the RTL
 (specification, Mutant survivors), not by a proof. `mhd`'s mutant 6 is
-equivalent; sign-off settled it in signoff-11 and signoff-12, but on a
-loaded machine its proof can time out and it then counts as a survivor, as
-in signoff-13 (29 of 30). The bench does not reach `TRUNC_COUNT`'s bits 6
-and 7 or its wrap, nor `BURST_COUNT` above bit 6. `mhd`'s worst hold slack
-is 0.022 ns and `mhd4_160`'s 0.042 ns. `mhd`'s flow balances its tree on
+equivalent; sign-off settled it in signoff-11, signoff-12 and signoff-14,
+but on a loaded machine its proof can time out and it then counts as a
+survivor, as in signoff-13 (29 of 30). The bench does not reach `TRUNC_COUNT`'s bits 6
+and 7 or its wrap, nor `BURST_COUNT` above bit 6. The worst hold slacks are
+0.031 ns (`mhd4_160`), 0.032 ns (`mhd`) and 0.034 ns (`mhd4`), all at the
+fast corner. `mhd`'s flow balances its tree on
 placement parasitics, the four-bin blocks' on the global routes; every
-block's ECO mends the tree on the extraction, and the four-bin blocks' ECO
-also sizes and delays their leaves there. The clock mends' estimates of
+block's ECO mends the tree on the extraction, and then sizes and delays
+its leaves there. The clock mends' estimates of
 what a change gains are a stage's delay on the old extraction; the clock
 report on the new extraction is what judges them. Each new commit of a source
 (`rtl`, `constraints`, `flow`, `Makefile`) changes the views' header line,
 which names it, so `rebuilt` fails on a build from any other commit than
 the one that the committed views name.
 
-The patch stage's one patch holds for `mhd4`'s present route only (its
-anchor held through signoff-13's new ECO): a new layout run of `mhd4`
-that moves that wire stops the stage at its anchor check, and the patch
-must then be drawn again, or dropped, from sign-off's DRC report. The
-router's rules do not see the kind of notch that it closes, and the flow
-runs no DRC of its own, so a new layout of any block can show such a marker
-first in sign-off.
+The patch stage has no patch: the Metal2 notch at bin 3's metric-store
+`A_BIST_BM[2]` that it closed on signoff-13's `mhd4` is not in the new
+route, which ends that wire straight on the pin. The router's rules do not
+see that kind of notch, and the flow runs no DRC of its own, so a new
+layout of any block can show such a marker first in sign-off.
+
+Sign-off's antenna check reads the SRAMs' abstracts and does not see their
+inner wires and gates; the project's `make antenna-check` stands in for
+that part, and only its run on each block's GDS judges the SRAM nets. The
+antenna stage's margin of 10 under each cumulative limit rests on the cell
+library's largest Metal1 pin term (5.3); a net that the router's check
+reads within that margin of the limit gets a diode whether or not the
+kit's deck would fail it.
 
 The flow's earlier ECO patch `runs/mhd4_160-03.patch` (re-hanging late
 subtrees across the stores) is not part of the build or CI; it applies to
@@ -166,7 +184,7 @@ extraction in the ECO (specification, Clock tree and targets). The trials
 that led there are mhd4-01, mhd4-02 and mhd4-03.
 
 The four-bin block has 7,118 registers and six SRAMs against 5,560 and five,
-so its placed count is 66% over the plan's 32,500 (`mhd`: 26%), within the
+so its placed count is 70% over the plan's 32,500 (`mhd`: 30%), within the
 locked ceiling of 65,000. Its figures are in the Status table above.
 
 ## Speed grade `mhd4_160`
@@ -189,9 +207,9 @@ and mhd4_160-02.
 The grade's figures are in the Status table above. Its earlier layout, of
 commit 9cf9a9d (run mhd4_160-01), missed the spread target after three
 attempts (0.477 ns; mhd4_160-01 to -03), because clock nets that cross a
-store from north to south detoured round its end. The layout of the
-crossing repair, with the ECO's clock mends, meets every clock target
-(0.286 ns, longest leaf 179 um; run signoff-13).
+store from north to south detoured round its end. The present layout,
+with the ECO's clock mends, meets every clock target (0.260 ns, longest
+leaf 172 um; run signoff-14).
 
 ## Releases
 
@@ -255,7 +273,9 @@ signed off.
 make test
 ```
 
-runs the model's tests, and for each block, `mhd`, `mhd4` and `mhd4_160`,
+runs the model's tests, the antenna check's own test (`tests/antenna`: it
+must fail two small layouts and pass a third), and for each block, `mhd`,
+`mhd4` and `mhd4_160`,
 at most two at once,
 the bench with coverage and mutants under `signoff`, the flow through
 placement with its constraint checks, the floorplan and scan-chain check,
@@ -269,17 +289,17 @@ bdb224c's two blocks).
 `make signoff` builds everything from a clean checkout to the filled GDS,
 the hand-off views and the pictures, and runs the whole sign-off, the
 gate-level scan-shift simulation of the routed netlist, the four-state
-simulation and the clock report, for the three blocks, at most two at
+simulation, the clock report and the antenna check, for the three blocks, at most two at
 once, a block starting as another ends (logs `build/signoff_<block>.log`). Its `record` check
 compares each block's main figures with its row of `runs/signoff.csv`
 (within 2%), so a build that moves them fails. It took 84 minutes at
 eight threads a block for two blocks (signoff-10); `mhd4_160`'s ECO passes
 and DRC (33 minutes) make its part the longest. A block whose clock report
-misses a target makes `make signoff` exit 1. The three blocks' layouts of
-signoff-11, built side by side at eight threads each, took 2 h 30 min to
-the views. In signoff-13 the ECO from the routed database took 36 minutes
-on `mhd` and 89 on `mhd4` (two antenna-stage rounds), two or three blocks
-side by side, and each `make record` 55 to 70 minutes.
+misses a target, or whose antenna check finds a gate over the limit, makes
+`make signoff` exit 1. In signoff-14, three blocks side by side at eight
+threads each, synthesis to the clock tree took 15 to 40 minutes, the
+routing stage 55 to 70, the ECO with its antenna stage about 50 on `mhd`
+and 40 on `mhd4`, and the antenna check 17 to 30 minutes a block.
 
 ```
 make record DESIGN=mhd4
