@@ -283,7 +283,8 @@ placement with its constraint checks, the floorplan and scan-chain check,
 the scan shift through the placed chains. Each block's log is
 `build/test_<block>.log`. CI runs the same command, in about 22 to 35
 minutes on this machine for the three blocks (2,017 s for 87951e2 with
-three sign-off runs beside it, 2,456 s for d57bff9 with one, 1,217 s for e3babec; 676 s for
+sign-off runs beside it, 2,456 s for d57bff9 with one, 1,217 s for
+e3babec; 676 s for
 bdb224c's two blocks).
 
 `make signoff` builds everything from a clean checkout to the filled GDS,
